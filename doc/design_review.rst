@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. They worked concrete
+cases through it and reported only faults that they could show. A second
+reading of the plan added three more cases (R1 to R3). The table keeps every
+fault that held, its fix, and the test or run that covers it. Whether each
+test or run has passed on the current design is kept in the README's status
+table and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Dropping the first 64 samples keeps the wrapped ends of the zero-phase
+       response: 24 to 9.7 dB SNR at n = 252 to 255 against a long-block
+       reference.
+     - high
+     - Keep n = 32 to 223, dropping 32 samples at each end.
+     - Model test of the block method against one long-block reference, with
+       an SNR floor at every kept position. Bit-exact bench comparison.
+   * - DR2
+     - With the input always valid, a block waits about 440 cycles for the
+       engine, so its latency nears 1,000 cycles.
+     - high
+     - The beat that carries a block's last symbol is accepted only when the
+       swap can be taken at once.
+     - Bench runs ``workload`` (figure ``latency_cycles``) and ``rated``, both
+       at most 700.
+   * - DR3
+     - BIST_EN registered once reaches the macros while functional commands
+       are still in flight. BIST during initialisation, and a reset released
+       with ``bist_en`` high, lose the initialisation writes.
+     - medium
+     - BIST_EN reaches the macros two stages after functional access is
+       blocked, commands are delayed to match, and initialisation waits for
+       ``bist_en`` to be low for 8 edges.
+     - Assertion of the datasheet rule at every macro. Bench run ``bist``:
+       entry during initialisation and in mid-traffic, then reset and a
+       checked block.
+   * - DR4
+     - A table copy issued one cycle before a packet's first beat lands after
+       it and restores the old weights.
+     - medium
+     - A flag per weight of the other set, cleared at the swap and set by a
+       packet write. Copies skip flagged weights.
+     - Bench runs ``packet_offsets`` (a packet at every cycle offset across
+       pass X) and ``short_packet``.
+   * - DR5
+     - Three plain complex multipliers and eight real ones use about 29,800
+       cells before any flip-flop.
+     - high
+     - Four real weight multipliers shared over the two cycles of pass X, and
+       three-product complex multipliers.
+     - Cell counts at first synthesis and first placement in the run records.
+   * - DR6
+     - Sizing at synthesis lands about 15% over when placed, and sizing the
+       core before scan gives 47.7% utilisation.
+     - medium
+     - Count at synthesis and at placement. Size the core from the netlist
+       that the floorplan sees, scan flops included.
+     - Floorplan check in CI (utilisation), cell counts in the run records.
+   * - DR7
+     - B_DOUT registered only at the south edge misses setup by about 0.8 ns
+       on BIST read-back.
+     - medium
+     - Register every B_DOUT pin at the macro, as for A_DOUT.
+     - Setup of the read-back paths at the slow corner in the placed timing
+       report.
+   * - DR8
+     - The slow corner asks for 0.95 to 1.38 ns of hold at the macro inputs,
+       and short or BIST paths arrive too early.
+     - medium
+     - Budget hold delay at every macro input, or clock the macros early.
+     - Hold at the macro pins at both corners after the clock tree, with the
+       count of hold cells.
+   * - DR9
+     - All seven passes drain their pipelines, and pass X is deeper, so a
+       block takes about 555 cycles.
+     - low
+     - Schedule recounted. Both targets still hold.
+     - Figures ``block_cycles`` and ``latency_cycles`` of the workload run.
+   * - DR10
+     - A 14-bit twiddle with 13 fraction bits cannot hold +1 or +j.
+     - low
+     - Twiddles carry 12 fraction bits, so every quarter turn is exact.
+     - Model test of the table at W0 and the quarter turns.
+   * - R1
+     - Eight passes that each divide by 4 leave a full-scale constant input at
+       96 of 32767 at the output, so the output saturation can never act.
+     - high
+     - The output stage shifts left by 24 - W bits before it saturates.
+     - Model test of the output level against an unscaled floating-point
+       filter. Bench run ``stalls`` with full-scale inputs that saturate.
+   * - R2
+     - With one flag per table word, a short packet of bins 0 to 63 flags
+       words that also hold bins 64 to 127, so their new weights are dropped
+       and the old ones come back.
+     - medium
+     - One flag per weight. A copy write uses the bit mask to skip only the
+       flagged half of a word.
+     - Bench run ``short_packet``, which loads a full table, then a short
+       packet while the two sets differ, then short packets in consecutive
+       blocks.
+   * - R3
+     - A BIST command sent with the first or last edge of ``bist_en`` reaches
+       its macro in the cycle after BIST_EN rises or just before it falls.
+     - medium
+     - Commands pass only when taken with ``bist_en`` high and reach the macro
+       one edge after BIST_EN. BIST_EN falls two edges after the last command.
+     - Assertion of the datasheet rule at every macro. Bench run ``bist`` with
+       commands at the first and last edges of ``bist_en``.
+
+The suspicions that did not hold up were bank conflicts, the digit order of
+the transforms, packets that straddle a swap, deadlock between loader, engine
+and drain, unread random SRAM words, the SRAM read path with its register at
+the pin, the routing capacity of a 150 um channel, the port budgets and the
+static IR drop.

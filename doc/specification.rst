@@ -1,0 +1,196 @@
+Pulse shaper specification
+==========================
+
+The pulse shaper is a flat partition of the modulator, top module ``fdps``,
+built in IHP SG13G2 for 140 MHz. It filters a symbol stream with a
+root-raised-cosine response in the frequency domain: every block of 192
+symbols goes through a 192-point FFT, is extended periodically to 256 bins and
+weighted, and returns through a 256-point inverse FFT, of which 192 samples
+are kept. One butterfly engine does all eight passes out of eight two-port
+256x32 SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist), arranged as two sets of four
+banks. What the ports show, and the arithmetic, are in the interface
+specification. This document covers the structure, the schedule, the clocking
+and the floorplan.
+
+Block schedule
+--------------
+
+The two memory sets swap roles at every block. The engine set holds block
+``p`` in transform. The other set takes the new symbols of block ``p+1``
+through its write ports, and drains finished samples through its read ports.
+
+* A swap needs three things: the input holds all 144 new symbols of block
+  ``p+1`` (the last beat is accepted in the swap cycle), the engine has
+  finished block ``p``, and the other set holds no block still to drain.
+* A finished block drains from its own set as soon as the engine finishes it,
+  before or after the swap. The output unit drains blocks in order and keeps
+  at most two pending, one a set.
+* The 48 overlap symbols of block ``p+1`` are the last 48 positions of block
+  ``p``. Pass F1 reads them as lane 3 and writes a copy to positions 0 to 47
+  of the other set, so no overlap buffer is needed.
+* Both sets keep a weight table. Pass X reads the engine set's table and copies
+  every word it reads into the other set, so a table written by a packet
+  reaches the second set one block later. A packet writes the other set only.
+  Each of the 256 weights of the other set has a flag, cleared at the swap and
+  set by a packet write, and a copy write masks out the half-words of flagged
+  weights with the macro's bit mask.
+* After reset the sequencer writes zeros to the table and the overlap
+  positions of both sets before the input is ready.
+
+Memory map
+----------
+
+Each 32-bit word holds one complex sample, I in bits 31 to 16 and Q in bits 15
+to 0, each sign-extended from ``W`` bits. Bank and address follow from the
+sample's digits so that every butterfly, every pair of samples in a beat and
+every copy touch distinct banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addresses
+     - Contents
+     - Bank
+     - Address
+   * - 0 to 63
+     - FFT region, position ``i = 48*d1 + 12*d2 + 3*d3 + d4``
+     - ``(d1 + d2 + d3 + d4) mod 4``
+     - ``16*d1 + 4*d2 + d3``
+   * - 64 to 127
+     - IFFT region, position ``u = 64*e1 + 16*e2 + 4*e3 + e4``
+     - ``(e1 + e2 + e3 + e4) mod 4``
+     - ``64 + 16*e1 + 4*e2 + e3``
+   * - 128 to 143
+     - Table word 0 of group ``b``: ``w[b]`` in bits 13 to 0, ``w[b+64]`` in bits 29 to 16
+     - ``(k1 + k2 + k3 + 3) mod 4``
+     - ``128 + (b >> 2)``
+   * - 144 to 159
+     - Table word 1 of group ``b``: ``w[b+128]`` in bits 13 to 0, ``w[b+192]`` in bits 29 to 16
+     - ``(k1 + k2 + k3 + 3) mod 4``
+     - ``144 + (b >> 2)``
+
+Here ``b = k1 + 4*k2 + 16*k3``. The table words of group ``b`` lie in the one
+bank that the group's three radix-3 reads leave free. Bits 15, 14, 31 and 30
+of a table word are zero. Bins ``2k`` and ``2k+1`` of a configuration beat
+differ in ``k1`` and so lie in different banks.
+
+Port A of every macro only reads and port B only writes, in both roles; BIST
+may use either port either way.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - ``fdps``
+     - Top level: pin registers belong to the units, the top only connects
+   * - ``fdps_input``
+     - Input stream register and skid buffer, symbol and packet parser, symbol
+       counter, weight flags, write arbiter for the other set (copies first,
+       then symbols and weights)
+   * - ``fdps_sequencer``
+     - Set roles, swap condition, engine start, drain bookkeeping,
+       initialisation after reset, BIST lock-out
+   * - ``fdps_bank_pair`` (4)
+     - One bank of both sets: two SRAM wrappers, input registers, registers at
+       every A_DOUT and B_DOUT pin, the set multiplexers, BIST staging
+   * - ``fdps_read_xbar``
+     - Engine read requests from lanes to banks, and read data from banks to
+       lanes
+   * - ``fdps_write_xbar``
+     - Engine write requests from lanes to banks
+   * - ``fdps_engine``
+     - Pass control, address generation, radix-4 and radix-3 datapath,
+       rounding and saturation, copy requests
+   * - ``fdps_twiddle``
+     - Three twiddles a cycle from one table of 768th roots of unity
+   * - ``fdps_extend_weight``
+     - Extension from three bins to four and the weight products of pass X,
+       four real multipliers used over two cycles
+   * - ``fdps_output``
+     - Drain addressing, output gain and saturation, output stream register
+   * - ``fdps_bist``
+     - BIST pin registers, command staging and read-back multiplexer
+   * - ``fdps_sram``
+     - Wrapper of one macro, A_DLY and B_DLY tied high
+   * - ``fdps_clock_gate``
+     - Wrapper of sg13g2_slgcp_1 with test enable
+   * - ``fdps_reset_sync``
+     - Two-stage release synchroniser of ``rst_n``, bypassed in test mode
+
+Internal interfaces
+-------------------
+
+Shared constants and types are in ``fdps_pkg``. Buses to and from the banks
+are indexed by bank, and those of the engine by lane.
+
+Engine to memory
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``rd_lane_en``, ``rd_lane_bank``, ``rd_lane_addr``
+     - 4, 4x2, 4x8
+     - Read request of each lane in the engine set. The lanes of one cycle use
+       distinct banks.
+   * - ``rd_lane_data``
+     - 4x32
+     - Data of the request made ``ENGINE_READ_LATENCY`` cycles earlier
+   * - ``wr_lane_en``, ``wr_lane_bank``, ``wr_lane_addr``, ``wr_lane_data``
+     - 4, 4x2, 4x8, 4x32
+     - Write request of each lane in the engine set
+   * - ``copy_en``, ``copy_bank``, ``copy_addr``, ``copy_data``, ``copy_table``
+     - 1, 2, 8, 32, 1
+     - Overlap or table copy into the other set; ``copy_table`` marks a table
+       word, which the input unit masks by the weight flags
+
+The engine's read and write requests both reach the macro pins
+``ENGINE_MEMORY_DELAY`` edges after they leave the engine's output registers,
+so a read issued after the last write of a pass sees its data.
+
+Sequencer
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``engine_set``
+     - sequencer, all
+     - Set that the engine uses; the other set loads
+   * - ``block_start``
+     - sequencer, engine and input
+     - One-cycle pulse at a swap
+   * - ``block_done``
+     - engine, sequencer
+     - One-cycle pulse when the engine's last write has left
+   * - ``last_beat_pending``
+     - input, sequencer
+     - The next symbol beat completes the block
+   * - ``swap_ready``
+     - sequencer, input
+     - The swap can be taken at once
+   * - ``last_beat_taken``
+     - input, sequencer
+     - The block's last symbol beat was accepted in this cycle
+   * - ``drain_start``, ``drain_set``
+     - sequencer, output
+     - A finished block waits in this set
+   * - ``drain_done``
+     - output, sequencer
+     - The last read of a block has been issued
+   * - ``init_wr_en``, ``init_wr_addr``
+     - sequencer, bank pairs
+     - Zero write to both sets in every bank
+   * - ``input_enable``
+     - sequencer, input
+     - Initialisation has ended and BIST has not locked the block
