@@ -381,9 +381,12 @@ Throughput and latency
 
 The input accepts the beat that carries a block's last symbol only in a cycle
 in which the block can start its transform at once, so latency does not grow
-when the input runs ahead of the engine. ``s_axis_tready`` can also drop for a
-cycle at other times, when a symbol or weight write meets a copy in the same
-memory bank. A configuration beat never waits for the engine.
+when the input runs ahead of the engine. While the next symbol beat would
+complete a block and the transform cannot start yet, ``s_axis_tready`` stays
+low for every beat, configuration beats included, because the block cannot
+tell the kind of a beat before it accepts it. ``s_axis_tready`` can also drop
+for a cycle at other times, when a symbol or weight write meets a copy in the
+same memory bank.
 
 Reset
 -----
@@ -422,7 +425,9 @@ both ``wen`` and ``ren`` high writes and returns the new word.
      - A command is taken at a rising edge at which ``bist_en`` is also high.
        Commands at edges where ``bist_en`` is low are ignored.
    * - First command
-     - The first edge with ``bist_en`` high may carry a command.
+     - The first edge with ``bist_en`` high may carry a command. After
+       ``rst_n`` rises, the first rising edge still belongs to the reset, and
+       commands are taken from the second edge on.
    * - Command latency
      - A command taken at edge E acts on the macro at edge E+4.
    * - Read-back latency

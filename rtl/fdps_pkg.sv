@@ -26,6 +26,15 @@ package fdps_pkg;
   // Engine read request to rd_lane_data
   localparam int ENGINE_READ_LATENCY = 7;
 
+  // Drain request register to the formatted beat register in fdps_output
+  localparam int DRAIN_READ_LATENCY = 5;
+
+  // Edges from the edge that takes a BIST read to the edge that puts its word on bist_dout_*
+  localparam int BIST_READBACK_LATENCY = 7;
+
+  // INITIALISATION
+  localparam int BIST_QUIET_EDGES = 8;         // bist_en low this long before initialisation starts
+
   typedef logic [WORD_WIDTH-1:0] word_t;
   typedef logic [ADDR_WIDTH-1:0] addr_t;
   typedef logic [1:0] bank_t;

@@ -1,0 +1,244 @@
+Verification plan
+=================
+
+The top-level testbench (``tb/fdps_tb.sv``, module ``fdps_tb``) drives the
+pulse shaper through its ports alone and compares every output beat, bit for
+bit, with vectors that the reference model writes into ``tests/cases``. It is
+written from the interface specification and reads nothing inside the design,
+which stands once as ``dut``. Each run is chosen by a ``+test`` plusarg, and a
+``+seed`` plusarg selects the random gaps, back-pressure and reset cycle. The
+clock period comes from ``+period_ns``.
+
+We change every bench input at the falling edge of ``clk_core`` and
+sample every output at the rising edge, so a transfer is counted in the same
+cycle as the design counts it, at RTL and at gate level alike. A run ends with
+``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the reason and
+stops with a non-zero status.
+
+Test vectors
+------------
+
+The model's generator (``model/gen_cases.py``) writes one folder for each case.
+Every file starts with a comment line naming the generator, and holds one hex
+word a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+     - Bits
+   * - ``stimulus.hex``
+     - One input beat
+     - 72 bits, with the gap in ``[71:56]``, ``tuser`` in bit 52, ``tlast``
+       in bit 48, ``tdata`` in ``[47:0]`` and zeros elsewhere
+   * - ``expected.hex``
+     - One output beat
+     - 68 bits, with ``tlast`` in bit 64, ``tdata`` in ``[63:0]`` and zeros
+       elsewhere
+   * - ``info.hex``
+     - Three lines
+     - Input beats, output beats, blocks
+
+The gap is the number of cycles for which the bench holds ``s_axis_tvalid`` low
+before it presents the beat, counted from the cycle after the previous
+handshake, or from the first cycle after reset for the first beat. The bench
+rejects a case whose files cannot be opened, have a line missing or malformed,
+hold more lines than ``info.hex`` states, or whose symbol beats, output beats
+and blocks do not agree (72 symbol beats and 96 output beats a block, with
+``tlast`` on every 96th).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 30 34
+
+   * - Run
+     - Case
+     - Stimulus and back-pressure
+     - Checks beyond the common ones
+   * - ``+test=workload``
+     - workload
+     - Every beat presented at once (file gaps ignored), output always ready
+     - Prints ``FIGURE block_cycles`` and ``FIGURE latency_cycles``, fails above
+       640 and 700 cycles
+   * - ``+test=rated``
+     - rated
+     - File gaps (one block in 640 cycles), output always ready
+     - Prints ``rated worst latency N cycles``, fails above 700
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - stalls
+     - File gaps plus random gaps with random data while ``s_axis_tvalid`` is
+       low, random ``m_axis_tready`` with one stall of 1,600 cycles
+     - Random BIST commands and ``scan_in`` in every cycle with ``bist_en`` low
+   * - ``+test=packet_offsets``
+     - packet_offsets
+     - File gaps, output always ready
+     - None
+   * - ``+test=short_packet``
+     - short_packet
+     - File gaps, output always ready
+     - None
+   * - ``+test=reset +seed=1``, ``+seed=2``
+     - reset_first, reset_second
+     - reset_first with file gaps, a reset of 4 rising edges at a random cycle,
+       and reset_second with its first beat presented in the first cycle after
+       release. A second reset of 4 edges follows 1 to 40 cycles after that
+       release, mostly inside initialisation, and reset_second starts again
+       the same way. ``m_axis_tready`` is random throughout.
+     - reset_first is checked up to the reset, reset_second in full
+   * - ``+test=bist``
+     - reset_first, after_bist
+     - BIST entered during initialisation, then in mid-traffic with an output
+       beat waiting, then a reset and after_bist
+     - BIST read-back, bit masks, ignored commands, lock after BIST
+   * - ``+test=bist_release``
+     - reset_first, after_bist
+     - Part of reset_first, then a reset in which ``bist_en`` rises and stays
+       high across the release, a BIST pass from the first edge that the reset leaves free (the second after release)
+       that overwrites every word of every macro, and after_bist
+     - Initialisation after ``bist_en`` falls, and after_bist in full
+
+Checks in every run
+-------------------
+
+* Every output beat matches ``expected.hex`` in ``tdata`` and ``tlast``. A
+  mismatch prints the case, block, beat, expected and received words. The run
+  fails at the eighth mismatch or at its end.
+* An output beat beyond the case's count fails, and so does an output block
+  whose first beat is valid before its last symbol beat was accepted. After the
+  last expected beat the bench waits 800 cycles for stray output.
+* While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the next cycle must
+  show the same ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast``.
+* At every rising edge with ``rst_n`` low, ``s_axis_tready``,
+  ``m_axis_tvalid``, ``bist_dout_a`` and ``bist_dout_b`` must be low.
+* After release, ``s_axis_tready`` must stay low for at least 20 edges and rise
+  within 104 edges. Initialisation starts two cycles after release and writes
+  20 words into every bank through its one write port (8 table words and 12
+  overlap words), and it takes at most 100 cycles. When ``bist_en`` is high at
+  the release, both bounds count from the eighth consecutive edge with
+  ``bist_en`` low. ``m_axis_tvalid`` must stay low until ``s_axis_tready`` has
+  risen.
+* Once ``bist_en`` is seen high at an edge E after initialisation has started,
+  ``s_axis_tready`` must be low from edge E+3 on, and from then on a valid
+  output beat must be one that was already waiting. The two edges of grace
+  cover the pin register of ``bist_en`` and the register of
+  ``s_axis_tready``.
+* A watchdog fails the run after 5,000 cycles without a transfer on either
+  stream while output is still due, and after 400,000 cycles in any case.
+* The bench checks itself: an input beat must not change before it is
+  accepted, and the run must accept every input beat of the case.
+
+Throughput and latency figures
+------------------------------
+
+The bench counts symbol beats (``tuser`` low) since reset, and every 72nd one
+carries the last symbol of a block.
+
+* ``latency_cycles`` is the worst block's count of cycles from the rising edge
+  at which its last symbol beat is accepted to the first rising edge at which
+  the first beat of its output block is valid.
+* ``block_cycles`` is the longest interval between the ``tlast`` handshakes of
+  two consecutive output blocks, from the third output block on. With the
+  input always valid and the output always ready, the engine sets this
+  interval. The workload case must therefore hold at least four blocks.
+
+BIST sequence
+-------------
+
+A scoreboard keeps a model of the eight macros (``bist_sel`` gives set in bit 2
+and bank in bits 1 and 0) with a mask of known bits for every word. It applies
+each command taken at an edge with ``bist_en`` high, and compares
+``bist_dout_a`` and ``bist_dout_b`` with the last word read from the macro
+that ``bist_sel`` addressed 7 edges earlier, on the known bits. The
+comparison samples the outputs one edge later, so a read taken at edge E must
+show on the port from edge E+7. A port that reads one cycle after the other
+port wrote the same word must return the new word, so both ports must act
+with the same delay.
+
+The ``bist`` run enters BIST six edges after the first release, while
+initialisation is running:
+
+#. The edge before entry carries write commands with ``bist_en`` low.
+#. Every macro is written through port A at all 256 words and read through
+   port B one cycle behind, then written through port B and read through port
+   A. Masked writes (``bist_a_bm`` and ``bist_b_bm`` with alternating patterns)
+   and a write with ``ren`` high on each port follow, with cross-port reads.
+#. The last edge with ``bist_en`` high carries a write on port A and a read on
+   port B, and the next edge carries writes with ``bist_en`` low.
+#. Forty cycles of random writes with ``bist_en`` low follow. A second pass
+   reads words 160 to 255 of every macro and must find the first pass's data.
+   It starts with reads on both ports at its first edge.
+#. A reset of minimum length, reset_first with file gaps, and a wait until
+   beat 48 of the output. ``m_axis_tready`` then drops, and ``bist_en`` rises
+   while a beat waits. A short pass writes and cross-reads eight words of every
+   macro, with writes on both ports at its first edge and reads at its last.
+   ``m_axis_tready`` rises 20 cycles after entry, and only the waiting beat may
+   leave in the next 200 cycles.
+#. A reset of minimum length, then after_bist, checked in full.
+
+The scoreboard forgets words 0 to 159, which the datapath uses, whenever
+``bist_en`` falls, and forgets all words at a reset.
+
+Coverage of review findings
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Finding
+     - Covered by
+   * - DR1, kept window
+     - Every run compares every output beat with the model, which keeps
+       n = 32 to 223. The SNR floor against a long-block reference is a model
+       test.
+   * - DR2, latency when the input runs ahead
+     - ``workload`` (input always valid) and ``rated`` fail above 700 cycles.
+   * - DR3, BIST_EN rule
+     - ``bist`` enters BIST during initialisation and in mid-traffic,
+       ``bist_release`` holds ``bist_en`` across a reset release, and both
+       then check a case against the model. The assertions at every macro in
+       the RTL fire during these runs if the rule is broken.
+   * - DR4, table copy against packets
+     - ``packet_offsets`` sends one packet a block, each starting one cycle
+       later after the block start than the one before, so that packets begin
+       in every cycle of pass X. ``short_packet`` sends full packets in
+       consecutive blocks and then short packets.
+   * - DR5 to DR8
+     - Not covered by the bench. They are synthesis, placement and timing
+       results.
+   * - DR9, cycle budget
+     - ``workload`` figures.
+   * - DR10, twiddle scale
+     - The passes use W0 and the quarter turns, so the bit-exact comparison
+       fails on a wrong scale. The table itself is a model test.
+   * - Output gain, shift of 24 - W before saturation
+     - Every beat is compared bit for bit, and the stalls case alternates QPSK
+       and full-scale blocks, so a missing or wrong shift fails at once. The
+       level against a floating-point filter is a model test.
+   * - Table flags per bin rather than per word, with a short packet
+     - ``short_packet`` sends a full packet, one block, and then a short packet
+       (32 beats) right after the swap, while the two sets still hold different
+       tables. Packets of 40, 1, 23 and 9 beats follow.
+   * - First and last BIST commands against BIST_EN
+     - ``bist`` and ``bist_release`` give commands at the first and last edges
+       with ``bist_en`` high, on both ports, and ``bist`` gives commands at the
+       edges just outside. The macro assertions and the read-back check cover
+       them.
+
+Not covered
+-----------
+
+* Scan. ``test_mode`` and ``scan_en`` stay low, and ``scan_out`` is not
+  checked.
+* That ``s_axis_tready`` does not depend combinationally on
+  ``s_axis_tvalid``, and that a configuration beat never waits for the engine.
+* Latency limits in runs other than ``workload`` and ``rated``.
+* BIST entry at other points of the transform than the one reached in
+  reset_first, and read-back after ``bist_sel`` changes with no read pending
+  beyond what the passes above produce.
+* Unknown values. The bench runs on two-state Verilator, and the four-state
+  reset check is a separate script.

@@ -1,0 +1,44 @@
+// Forward radix-4 butterfly with exact sums and two register stages.
+module fdps_radix4 #(
+  parameter int WIDTH = 16
+) (
+  input  logic                    clk,
+  input  logic signed [WIDTH-1:0] x_re [4],
+  input  logic signed [WIDTH-1:0] x_im [4],
+  output logic signed [WIDTH+1:0] z_re [4],
+  output logic signed [WIDTH+1:0] z_im [4]
+);
+
+  logic signed [WIDTH:0] sum02_re;
+  logic signed [WIDTH:0] sum02_im;
+  logic signed [WIDTH:0] sum13_re;
+  logic signed [WIDTH:0] sum13_im;
+  logic signed [WIDTH:0] diff02_re;
+  logic signed [WIDTH:0] diff02_im;
+  logic signed [WIDTH:0] diff13_re;
+  logic signed [WIDTH:0] diff13_im;
+
+  always_ff @(posedge clk) begin
+    sum02_re <= (WIDTH+1)'(x_re[0]) + (WIDTH+1)'(x_re[2]);
+    sum02_im <= (WIDTH+1)'(x_im[0]) + (WIDTH+1)'(x_im[2]);
+    sum13_re <= (WIDTH+1)'(x_re[1]) + (WIDTH+1)'(x_re[3]);
+    sum13_im <= (WIDTH+1)'(x_im[1]) + (WIDTH+1)'(x_im[3]);
+    diff02_re <= (WIDTH+1)'(x_re[0]) - (WIDTH+1)'(x_re[2]);
+    diff02_im <= (WIDTH+1)'(x_im[0]) - (WIDTH+1)'(x_im[2]);
+    diff13_re <= (WIDTH+1)'(x_re[1]) - (WIDTH+1)'(x_re[3]);
+    diff13_im <= (WIDTH+1)'(x_im[1]) - (WIDTH+1)'(x_im[3]);
+  end
+
+  // z1 = (x0 - x2) - j(x1 - x3) and z3 = (x0 - x2) + j(x1 - x3)
+  always_ff @(posedge clk) begin
+    z_re[0] <= (WIDTH+2)'(sum02_re) + (WIDTH+2)'(sum13_re);
+    z_im[0] <= (WIDTH+2)'(sum02_im) + (WIDTH+2)'(sum13_im);
+    z_re[1] <= (WIDTH+2)'(diff02_re) + (WIDTH+2)'(diff13_im);
+    z_im[1] <= (WIDTH+2)'(diff02_im) - (WIDTH+2)'(diff13_re);
+    z_re[2] <= (WIDTH+2)'(sum02_re) - (WIDTH+2)'(sum13_re);
+    z_im[2] <= (WIDTH+2)'(sum02_im) - (WIDTH+2)'(sum13_im);
+    z_re[3] <= (WIDTH+2)'(diff02_re) - (WIDTH+2)'(diff13_im);
+    z_im[3] <= (WIDTH+2)'(diff02_im) + (WIDTH+2)'(diff13_re);
+  end
+
+endmodule
