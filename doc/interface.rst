@@ -444,13 +444,17 @@ access stops before BIST_EN rises. No read or write then meets a macro in the
 cycle before or after its BIST_EN changes, as its datasheet requires.
 
 BIST overwrites the stored block, the overlap and the weight table, so the
-block must be reset after BIST. From the first edge at which ``bist_en`` is
-seen high after initialisation has started, the block locks: ``s_axis_tready``
-stays low and no new output beat is presented until the next reset. A beat
+block must be reset after BIST. Once ``bist_en`` is seen high at an edge E
+after initialisation has started, the block locks: no input beat is accepted
+after edge E+1, and no new output beat is presented after edge E+1, until the
+next reset. A beat
 that was already valid on the output stays valid until it is accepted. If
 ``bist_en`` is high when reset is released, BIST may run as usual, and
 initialisation starts only once ``bist_en`` has been low for 8 consecutive
-edges. ``bist_dout_a`` and ``bist_dout_b`` are zero in reset.
+edges. ``bist_dout_a`` and ``bist_dout_b`` are zero in reset. A reset during
+BIST ends it at once, without the quiet cycles around BIST_EN, so the macro
+contents are undefined afterwards. Initialisation rewrites every word that
+function reads before it writes it.
 
 Where requests meet
 -------------------

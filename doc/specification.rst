@@ -167,30 +167,92 @@ Sequencer
    * - ``engine_set``
      - sequencer, all
      - Set that the engine uses; the other set loads
-   * - ``block_start``
-     - sequencer, engine and input
-     - One-cycle pulse at a swap
-   * - ``block_done``
-     - engine, sequencer
-     - One-cycle pulse when the engine's last write has left
-   * - ``last_beat_pending``
-     - input, sequencer
-     - The next symbol beat completes the block
    * - ``swap_ready``
      - sequencer, input
-     - The swap can be taken at once
+     - The swap can be taken at once, so the block's last symbol beat may be
+       accepted
    * - ``last_beat_taken``
      - input, sequencer
      - The block's last symbol beat was accepted in this cycle
+   * - ``block_start``
+     - sequencer, engine and input
+     - One-cycle pulse, two cycles after ``last_beat_taken``; the weight flags
+       clear one cycle later
+   * - ``block_done``
+     - engine, sequencer
+     - One-cycle pulse, one cycle after the engine's last write request
    * - ``drain_start``, ``drain_set``
      - sequencer, output
-     - A finished block waits in this set
+     - One-cycle pulse: a finished block waits in this set
    * - ``drain_done``
      - output, sequencer
-     - The last read of a block has been issued
+     - The block's last beat has entered the output buffer, so no read of the
+       set is pending. Reads are issued again after back-pressure, so the last
+       read request alone does not free the set.
    * - ``init_wr_en``, ``init_wr_addr``
      - sequencer, bank pairs
      - Zero write to both sets in every bank
    * - ``input_enable``
      - sequencer, input
      - Initialisation has ended and BIST has not locked the block
+
+Other memory requests
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``load_wr_en``, ``load_wr_addr``, ``load_wr_data``, ``load_wr_half``, ``load_wr_set``
+     - input, bank pairs
+     - Write of the other set by bank: symbols, weights, and copies after the
+       flag mask, with a write enable for each half-word
+   * - ``drain_rd_en``, ``drain_rd_addr``, ``drain_rd_set``
+     - output, bank pairs
+     - Read of the drain's set by bank
+   * - ``macro_*``
+     - BIST unit, bank pairs
+     - BIST command at the macro pins, memory enables by bank and set
+
+Pipeline latencies
+~~~~~~~~~~~~~~~~~~
+
+Every stage below is one register. A wire between the centre and a macro
+channel has a full cycle with a register at each end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stages
+     - Latency
+   * - Engine read
+     - engine request, crossbar, macro pin register, macro, A_DOUT register,
+       set multiplexer, crossbar bank side, lane register
+     - data in cycle t+7
+   * - Engine write
+     - engine request, crossbar, macro pin register, macro
+     - 3 edges
+   * - Overlap or table copy
+     - engine request, copy register, arbiter and flag mask, macro pin
+       register, macro
+     - 4 edges
+   * - Symbol or weight write
+     - port handshake, skid register, write register, macro pin register,
+       macro
+     - 4 edges
+   * - Drain read
+     - request, macro pin register, macro, A_DOUT register, set multiplexer,
+       gain and saturation, ``m_axis`` register
+     - beat valid 6 cycles after the request
+   * - BIST command and read-back
+     - pin register, two staging registers, macro pin register, macro,
+       DOUT register, read-back multiplexer, ``bist_dout`` register
+     - 4 and 7 edges
+
+With ``block_done`` in cycle d, the first drain read is issued in cycle d+3
+and ``m_axis_tvalid`` rises in cycle d+9. The next block may start in cycle
+d+4 when its last beat is waiting, so a block takes the engine's 556 cycles
+and 4 more, and the latency is the engine time and 12 cycles.
