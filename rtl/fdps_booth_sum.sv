@@ -3,13 +3,13 @@ module fdps_booth_sum #(
   parameter int X_WIDTH = 18,                   // signed multiplicand
   parameter int Y_WIDTH = 14,                   // signed multiplier, even, Booth recoded
   parameter int TERMS = 2,
-  parameter logic [TERMS-1:0] NEGATE = '0,      // term t is subtracted when bit t is set
   parameter int SUM_WIDTH = 34,
   parameter longint OFFSET = 0                  // constant added to the sum
 ) (
   input  logic                       clk,
   input  logic signed [X_WIDTH-1:0]  x [TERMS],
   input  logic signed [Y_WIDTH-1:0]  y [TERMS],
+  input  logic [TERMS-1:0]           negate,    // term t is subtracted when bit t is set
   output logic [SUM_WIDTH-1:0]       sum_row,   // sum_row + carry_row is the result modulo 2**SUM_WIDTH
   output logic [SUM_WIDTH-1:0]       carry_row
 );
@@ -79,7 +79,7 @@ module fdps_booth_sum #(
       assign bits = y_extended[2*i +: 3];
       assign single = bits[1] ^ bits[0];
       assign double = (bits == 3'b100) || (bits == 3'b011);
-      assign negative[i] = bits[2] ^ NEGATE[t];
+      assign negative[i] = bits[2] ^ negate[t];
 
       always_comb begin
         if (single) begin

@@ -26,7 +26,7 @@ module fdps_engine
 
   // PIPELINE OFFSETS
   // Offsets are pass cycles. Read index i is on the rd_lane outputs at pass cycle i + 1.
-  localparam int TWIDDLE_LATENCY = 3;
+  localparam int TWIDDLE_LATENCY = 4;
   localparam int RADIX3_LATENCY = 3;
   localparam int WEIGHT_LATENCY = 4;
   localparam int MULTIPLIER_LATENCY = 3;
@@ -257,8 +257,12 @@ module fdps_engine
   // TWIDDLES
   logic [6:0] twiddle_index;
   logic [9:0] step;
-  logic signed [13:0] cos_value [3];
-  logic signed [13:0] sin_value [3];
+  logic [12:0] cos_magnitude [3];
+  logic cos_negative [3];
+  logic [12:0] real_factor_magnitude [3];
+  logic real_factor_negative [3];
+  logic [12:0] imag_factor_magnitude [3];
+  logic imag_factor_negative [3];
 
   assign twiddle_index = 7'(pass_cycle - 8'(is_pass_x ? X_TWIDDLE_OFFSET : TWIDDLE_OFFSET));
 
@@ -267,17 +271,21 @@ module fdps_engine
   end
 
   fdps_twiddle u_twiddle (
-    .clk       (clk),
-    .step      (step),
-    .cos_value (cos_value),
-    .sin_value (sin_value)
+    .clk                   (clk),
+    .step                  (step),
+    .cos_magnitude         (cos_magnitude),
+    .cos_negative          (cos_negative),
+    .real_factor_magnitude (real_factor_magnitude),
+    .real_factor_negative  (real_factor_negative),
+    .imag_factor_magnitude (imag_factor_magnitude),
+    .imag_factor_negative  (imag_factor_negative)
   );
 
   // RADIX-3, EXTENSION AND WEIGHTS
   logic signed [W-1:0] radix3_re [3];
   logic signed [W-1:0] radix3_im [3];
-  logic signed [W-1:0] bin_re [3];
-  logic signed [W-1:0] bin_im [3];
+  logic signed [W-1:0] pair_re [2];
+  logic signed [W-1:0] pair_im [2];
   logic [27:0] weight_delay [RADIX3_LATENCY];
   logic signed [W-1:0] extended_re [4];
   logic signed [W-1:0] extended_im [4];
@@ -290,12 +298,12 @@ module fdps_engine
   end
 
   fdps_radix3 #(.WIDTH(W)) u_radix3 (
-    .clk    (clk),
-    .load   (pass_cycle[0] == 1'(RADIX3_LOAD_PARITY)),
-    .a_re   (radix3_re),
-    .a_im   (radix3_im),
-    .bin_re (bin_re),
-    .bin_im (bin_im)
+    .clk     (clk),
+    .load    (pass_cycle[0] == 1'(RADIX3_LOAD_PARITY)),
+    .a_re    (radix3_re),
+    .a_im    (radix3_im),
+    .pair_re (pair_re),
+    .pair_im (pair_im)
   );
 
   // Table word bits [29:16] and [13:0] sit in the low bits of the captured lane 3 sample.
@@ -309,8 +317,8 @@ module fdps_engine
   fdps_extend_weight #(.WIDTH(W)) u_extend_weight (
     .clk          (clk),
     .second_cycle (pass_cycle[0] != 1'(WEIGHT_FIRST_PARITY)),
-    .bin_re       (bin_re),
-    .bin_im       (bin_im),
+    .pair_re      (pair_re),
+    .pair_im      (pair_im),
     .weight_low   (weight_delay[RADIX3_LATENCY-1][13:0]),
     .weight_high  (weight_delay[RADIX3_LATENCY-1][27:14]),
     .x_re         (extended_re),
@@ -323,6 +331,7 @@ module fdps_engine
   logic signed [W-1:0] butterfly_im [4];
   logic signed [W+1:0] z_re [4];
   logic signed [W+1:0] z_im [4];
+  logic signed [W+2:0] z_sum [1:3];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_butterfly
     localparam int MIRROR = (lane % 2 == 1) ? 4 - lane : lane;
@@ -332,11 +341,12 @@ module fdps_engine
   end
 
   fdps_radix4 #(.WIDTH(W)) u_radix4 (
-    .clk  (clk),
-    .x_re (butterfly_re),
-    .x_im (butterfly_im),
-    .z_re (z_re),
-    .z_im (z_im)
+    .clk   (clk),
+    .x_re  (butterfly_re),
+    .x_im  (butterfly_im),
+    .z_re  (z_re),
+    .z_im  (z_im),
+    .z_sum (z_sum)
   );
 
   // TWIDDLE PRODUCTS
@@ -345,30 +355,31 @@ module fdps_engine
 
   for (genvar k = 1; k < 4; k++) begin : g_multiplier
     fdps_complex_multiplier #(.WIDTH(W)) u_multiplier (
-      .clk       (clk),
-      .data_re   (z_re[k]),
-      .data_im   (z_im[k]),
-      .cos_value (cos_value[k-1]),
-      .sin_value (sin_value[k-1]),
-      .result_re (result_re[k]),
-      .result_im (result_im[k])
+      .clk                   (clk),
+      .data_re               (z_re[k]),
+      .data_im               (z_im[k]),
+      .data_sum              (z_sum[k]),
+      .cos_magnitude         (cos_magnitude[k-1]),
+      .cos_negative          (cos_negative[k-1]),
+      .real_factor_magnitude (real_factor_magnitude[k-1]),
+      .real_factor_negative  (real_factor_negative[k-1]),
+      .imag_factor_magnitude (imag_factor_magnitude[k-1]),
+      .imag_factor_negative  (imag_factor_negative[k-1]),
+      .result_re             (result_re[k]),
+      .result_im             (result_im[k])
     );
   end
 
   // Output 0 has the trivial twiddle and only needs the scaling, matched to the multiplier latency.
-  logic signed [W+1:0] z0_re_delayed;
-  logic signed [W+1:0] z0_im_delayed;
   logic signed [W+2:0] z0_re_offset;
   logic signed [W+2:0] z0_im_offset;
   logic signed [W-1:0] z0_re_rounded;
   logic signed [W-1:0] z0_im_rounded;
+  logic signed [W-1:0] z0_re_delayed [MULTIPLIER_LATENCY-1];
+  logic signed [W-1:0] z0_im_delayed [MULTIPLIER_LATENCY-1];
 
-  always_ff @(posedge clk) begin
-    z0_re_delayed <= z_re[0];
-    z0_im_delayed <= z_im[0];
-    z0_re_offset <= z0_re_delayed + 2;
-    z0_im_offset <= z0_im_delayed + 2;
-  end
+  assign z0_re_offset = (W+3)'(z_re[0]) + (W+3)'(2);
+  assign z0_im_offset = (W+3)'(z_im[0]) + (W+3)'(2);
 
   fdps_round #(.IN_WIDTH(W+3), .SHIFT(2), .OUT_WIDTH(W)) u_round_z0_re (
     .value  (z0_re_offset),
@@ -381,8 +392,14 @@ module fdps_engine
   );
 
   always_ff @(posedge clk) begin
-    result_re[0] <= z0_re_rounded;
-    result_im[0] <= z0_im_rounded;
+    z0_re_delayed[0] <= z0_re_rounded;
+    z0_im_delayed[0] <= z0_im_rounded;
+    for (int i = 1; i < MULTIPLIER_LATENCY - 1; i++) begin
+      z0_re_delayed[i] <= z0_re_delayed[i-1];
+      z0_im_delayed[i] <= z0_im_delayed[i-1];
+    end
+    result_re[0] <= z0_re_delayed[MULTIPLIER_LATENCY-2];
+    result_im[0] <= z0_im_delayed[MULTIPLIER_LATENCY-2];
   end
 
   // WRITE REQUESTS

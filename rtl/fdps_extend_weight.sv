@@ -1,41 +1,33 @@
-// Extension of three FFT bins to four IFFT inputs and their weighting, four real multipliers over two cycles.
+// Weighting of the four IFFT inputs of pass X, four real multipliers over two cycles.
 module fdps_extend_weight #(
   parameter int WIDTH = 16
 ) (
   input  logic                    clk,
-  input  logic                    second_cycle,   // 0 takes w[b] and w[b+64], 1 takes w[b+128] and w[b+192]
-  input  logic signed [WIDTH-1:0] bin_re [3],
-  input  logic signed [WIDTH-1:0] bin_im [3],
+  input  logic                    second_cycle,   // 0 takes A0 * w[b] and A1 * w[b+64], 1 takes A1 * w[b+128] and A2 * w[b+192]
+  input  logic signed [WIDTH-1:0] pair_re [2],
+  input  logic signed [WIDTH-1:0] pair_im [2],
   input  logic [13:0]             weight_low,
   input  logic [13:0]             weight_high,
   output logic signed [WIDTH-1:0] x_re [4],
   output logic signed [WIDTH-1:0] x_im [4]
 );
 
-  localparam int SUM_WIDTH = WIDTH + 16;
+  // A product stays below 2**(WIDTH+13) in magnitude.
+  localparam int SUM_WIDTH = WIDTH + 14;
+  localparam int QUOTIENT_WIDTH = SUM_WIDTH - 12;
 
-  // OPERAND SELECTION
-  // First cycle: A0 * w[b] and A1 * w[b+64]. Second cycle: A1 * w[b+128] and A2 * w[b+192].
+  // OPERANDS
   logic signed [WIDTH-1:0] operand [4];
   logic [13:0] weight [4];
 
-  always_comb begin
-    if (second_cycle) begin
-      operand[0] = bin_re[1];
-      operand[1] = bin_im[1];
-      operand[2] = bin_re[2];
-      operand[3] = bin_im[2];
-    end else begin
-      operand[0] = bin_re[0];
-      operand[1] = bin_im[0];
-      operand[2] = bin_re[1];
-      operand[3] = bin_im[1];
-    end
-    weight[0] = weight_low;
-    weight[1] = weight_low;
-    weight[2] = weight_high;
-    weight[3] = weight_high;
-  end
+  assign operand[0] = pair_re[0];
+  assign operand[1] = pair_im[0];
+  assign operand[2] = pair_re[1];
+  assign operand[3] = pair_im[1];
+  assign weight[0] = weight_low;
+  assign weight[1] = weight_low;
+  assign weight[2] = weight_high;
+  assign weight[3] = weight_high;
 
   // CARRY-SAVE PRODUCTS
   // Weights are unsigned, so they enter the Booth recoding with two zero bits on top.
@@ -48,13 +40,13 @@ module fdps_extend_weight #(
       .X_WIDTH   (WIDTH),
       .Y_WIDTH   (16),
       .TERMS     (1),
-      .NEGATE    (1'b0),
       .SUM_WIDTH (SUM_WIDTH),
       .OFFSET    (64'd2048)
     ) u_product (
       .clk       (clk),
       .x         ('{operand[i]}),
       .y         ('{{2'b00, weight[i]}}),
+      .negate    (1'b0),
       .sum_row   (product_sum[i]),
       .carry_row (product_carry[i])
     );
@@ -65,12 +57,21 @@ module fdps_extend_weight #(
   end
 
   // CARRY PROPAGATION
-  logic signed [SUM_WIDTH-1:0] product_value [4];
+  // The remainder is kept as a nonzero flag below the quotient, which is all that round half to
+  // even needs.
+  logic [SUM_WIDTH-1:0] product_value [4];
+  logic signed [QUOTIENT_WIDTH:0] product_reduced [4];
   logic second_values;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      product_value[i] = product_sum[i] + product_carry[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      product_value[i] <= product_sum[i] + product_carry[i];
+      product_reduced[i] <= {product_value[i][SUM_WIDTH-1:12], |product_value[i][11:0]};
     end
     second_values <= second_products;
   end
@@ -81,8 +82,8 @@ module fdps_extend_weight #(
   logic second_weighted;
 
   for (genvar i = 0; i < 4; i++) begin : g_round
-    fdps_round #(.IN_WIDTH(SUM_WIDTH), .SHIFT(12), .OUT_WIDTH(WIDTH)) u_round (
-      .value  (product_value[i]),
+    fdps_round #(.IN_WIDTH(QUOTIENT_WIDTH + 1), .SHIFT(1), .OUT_WIDTH(WIDTH)) u_round (
+      .value  (product_reduced[i]),
       .result (product_rounded[i])
     );
   end

@@ -1,9 +1,13 @@
 // Twiddles of exponents t, 2t and 3t from one octant table of the 768th roots of unity.
 module fdps_twiddle (
   input  logic               clk,
-  input  logic [9:0]         step,          // t modulo 768
-  output logic signed [13:0] cos_value [3], // c(k*t) for k = 1, 2, 3
-  output logic signed [13:0] sin_value [3]  // s(k*t)
+  input  logic [9:0]         step,                      // t modulo 768
+  output logic [12:0]        cos_magnitude [3],         // c(k*t) for k = 1, 2, 3
+  output logic               cos_negative [3],
+  output logic [12:0]        real_factor_magnitude [3], // s(k*t) - c(k*t)
+  output logic               real_factor_negative [3],
+  output logic [12:0]        imag_factor_magnitude [3], // -(c(k*t) + s(k*t))
+  output logic               imag_factor_negative [3]
 );
 
   // OCTANT TABLE
@@ -107,40 +111,61 @@ module fdps_twiddle (
     end
   end
 
-  // LOOKUP AND QUADRANT
-  for (genvar k = 0; k < 3; k++) begin : g_lookup
-    logic [24:0] entry;
-    logic signed [13:0] cos_octant;
-    logic signed [13:0] sin_octant;
+  // LOOKUP
+  logic [12:0] entry_cos [3];
+  logic [11:0] entry_sin [3];
+  logic entry_swap [3];
+  logic [1:0] entry_quadrant [3];
 
-    always_comb begin
-      entry = OCTANT_TABLE[25 * octant_index[k] +: 25];
-      if (swap[k]) begin
-        cos_octant = 14'(entry[11:0]);
-        sin_octant = 14'(entry[24:12]);
-      end else begin
-        cos_octant = 14'(entry[24:12]);
-        sin_octant = 14'(entry[11:0]);
-      end
+  for (genvar k = 0; k < 3; k++) begin : g_lookup
+    always_ff @(posedge clk) begin
+      {entry_cos[k], entry_sin[k]} <= OCTANT_TABLE[25 * octant_index[k] +: 25];
+      entry_swap[k] <= swap[k];
+      entry_quadrant[k] <= quadrant[k];
     end
+  end
+
+  // SIGN AND MAGNITUDE
+  // The multipliers take every factor as a magnitude and a sign. Within the octant cos >= sin, so
+  // each factor is cos, sin, cos + sin or cos - sin, all of them positive.
+  for (genvar k = 0; k < 3; k++) begin : g_factor
+    logic [12:0] sum;
+    logic [12:0] difference;
+    logic [1:0] quadrant_value;
+    logic swapped;
+
+    assign sum = entry_cos[k] + 13'(entry_sin[k]);
+    assign difference = entry_cos[k] - 13'(entry_sin[k]);
+    assign quadrant_value = entry_quadrant[k];
+    assign swapped = entry_swap[k];
 
     always_ff @(posedge clk) begin
-      case (quadrant[k])
+      cos_magnitude[k] <= (quadrant_value[0] ^ swapped) ? 13'(entry_sin[k]) : entry_cos[k];
+      cos_negative[k] <= quadrant_value[0] ^ quadrant_value[1];
+      case (quadrant_value)
         2'd0: begin
-          cos_value[k] <= cos_octant;
-          sin_value[k] <= sin_octant;
+          real_factor_magnitude[k] <= difference;
+          real_factor_negative[k] <= !swapped;
+          imag_factor_magnitude[k] <= sum;
+          imag_factor_negative[k] <= 1'b1;
         end
         2'd1: begin
-          cos_value[k] <= -sin_octant;
-          sin_value[k] <= cos_octant;
+          real_factor_magnitude[k] <= sum;
+          real_factor_negative[k] <= 1'b0;
+          imag_factor_magnitude[k] <= difference;
+          imag_factor_negative[k] <= !swapped;
         end
         2'd2: begin
-          cos_value[k] <= -cos_octant;
-          sin_value[k] <= -sin_octant;
+          real_factor_magnitude[k] <= difference;
+          real_factor_negative[k] <= swapped;
+          imag_factor_magnitude[k] <= sum;
+          imag_factor_negative[k] <= 1'b0;
         end
         default: begin
-          cos_value[k] <= sin_octant;
-          sin_value[k] <= -cos_octant;
+          real_factor_magnitude[k] <= sum;
+          real_factor_negative[k] <= 1'b1;
+          imag_factor_magnitude[k] <= difference;
+          imag_factor_negative[k] <= swapped;
         end
       endcase
     end
