@@ -52,6 +52,7 @@
       "+test=stalls +seed=2",
       "+test=packet_offsets",
       "+test=short_packet",
+      "+test=split_packet",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=bist",

@@ -400,6 +400,9 @@ two-stage release synchroniser and every pipeline valid bit.
 * Initialisation starts two cycles after release and writes zeros to the
   weight table and the overlap positions of both memory sets. It takes at most
   100 cycles. ``s_axis_tready`` rises when it ends.
+* A reset does not touch the memory macros. Initialisation then rewrites the
+  table and the overlap positions, and every other word that function reads
+  is written before it is read.
 * After reset the block is as new: symbol numbering restarts at 0, all weights
   are zero, and the overlap of block 0 is zero. A block whose output had not
   been fully sent before the reset is lost.
@@ -436,7 +439,7 @@ both ``wen`` and ``ren`` high writes and returns the new word.
        command of that port reaches the port, or ``bist_sel`` changes.
    * - Read-back select
      - ``bist_dout_*`` follows the macro that ``bist_sel`` addressed 7 edges
-       earlier.
+       earlier. Once ``bist_en`` has fallen, functional reads may change it.
 
 Inside the block, every macro's BIST_EN rises one edge before the first
 command can reach it and falls two edges after the last one, and functional

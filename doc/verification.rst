@@ -81,6 +81,10 @@ Runs
      - short_packet
      - File gaps, output always ready
      - None
+   * - ``+test=split_packet``
+     - split_packet
+     - File gaps, output always ready
+     - None
    * - ``+test=reset +seed=1``, ``+seed=2``
      - reset_first, reset_second
      - reset_first with file gaps, a reset of 4 rising edges at a random cycle,
@@ -96,10 +100,13 @@ Runs
      - BIST read-back, bit masks, ignored commands, lock after BIST
    * - ``+test=bist_release``
      - reset_first, after_bist
-     - Part of reset_first, then a reset in which ``bist_en`` rises and stays
-       high across the release, a BIST pass from the first edge that the reset leaves free (the second after release)
-       that overwrites every word of every macro, and after_bist
-     - Initialisation after ``bist_en`` falls, and after_bist in full
+     - An idle reset with ``bist_en`` high across the release and commands
+       from its first edge, part of reset_first, then a reset in which
+       ``bist_en`` rises and stays high across the release, a BIST pass that
+       overwrites every word of every macro, and after_bist
+     - Commands at the first edge after release are ignored, read-back holds
+       after ``bist_en`` falls, initialisation after ``bist_en`` falls, and
+       after_bist in full
 
 Checks in every run
 -------------------
@@ -116,10 +123,10 @@ Checks in every run
   ``m_axis_tvalid``, ``bist_dout_a`` and ``bist_dout_b`` must be low.
 * After release, ``s_axis_tready`` must stay low for at least 20 edges and rise
   within 104 edges. Initialisation starts two cycles after release and writes
-  20 words into every bank through its one write port (8 table words and 12
-  overlap words), and it takes at most 100 cycles. When ``bist_en`` is high at
-  the release, both bounds count from the eighth consecutive edge with
-  ``bist_en`` low. ``m_axis_tvalid`` must stay low until ``s_axis_tready`` has
+  at least 44 words into every bank through its one write port (32 table
+  words and 12 overlap positions), and it takes at most 100 cycles. When
+  ``bist_en`` is high at the release, both bounds count from the eighth
+  consecutive edge with ``bist_en`` low. ``m_axis_tvalid`` must stay low until ``s_axis_tready`` has
   risen.
 * Once ``bist_en`` is seen high at an edge E after initialisation has started,
   ``s_axis_tready`` must be low from edge E+3 on, and from then on a valid
@@ -179,8 +186,56 @@ initialisation is running:
    leave in the next 200 cycles.
 #. A reset of minimum length, then after_bist, checked in full.
 
-The scoreboard forgets words 0 to 159, which the datapath uses, whenever
-``bist_en`` falls, and forgets all words at a reset.
+The ``bist_release`` run covers the release of a reset with ``bist_en`` high:
+
+#. After the power-on reset and its initialisation, an idle reset of minimum
+   length with ``bist_en`` rising inside it. The first edge after release
+   carries writes with ``ren`` high to table words 130 and 150 of macro 5, one
+   on each port. The second edge reads both words through the other ports,
+   and they must still be zero.
+#. ``bist_en`` falls, and reset_first runs with file gaps until the first
+   output block is out.
+#. A reset of minimum length in mid-traffic with ``bist_en`` rising inside it.
+   From the second edge after release every word of every macro is written,
+   and each macro is read on both ports.
+#. ``bist_en`` falls, and ``bist_sel`` then steps through all eight macros,
+   12 edges each. Every macro must still show its last read word on both
+   ports, because initialisation only writes and no block can have reached the
+   engine yet.
+#. after_bist, checked in full.
+
+The scoreboard applies no command taken at the first edge after ``rst_n``
+rises, since that edge still belongs to the reset. It forgets words 0 to 159,
+which the datapath uses, whenever ``bist_en`` falls, and forgets all words at
+a reset. Step 1 above is the exception. Initialisation writes zero to words 0
+to 15 and 128 to 159 of every macro, and the bench takes a reset with no
+traffic to leave the macro contents as they were, because the macros have no
+reset.
+
+Packets across a block boundary
+-------------------------------
+
+The weight flags are indexed by bank, table address and half-word. Beat k of a
+packet writes bins 2k and 2k+1, which share the address and half-word and lie
+in two banks, so beats 2m and 2m+1 together cover all four banks of one
+address and half-word. A flag set in the wrong bank stays hidden while a
+packet writes both beats of such a pair into one set. It shows only when the
+pair is split between the sets, or a packet ends on an even beat, and only if
+the two sets hold different weights for the other bins when pass X copies that
+word.
+
+The split_packet case therefore sends:
+
+* a full table and two blocks, so that both sets hold it;
+* three full packets, each split by a whole block of symbols after 59, 75 and
+  100 beats and followed by a block, so that the first part lands in one set
+  and the rest in the other;
+* a full packet, one block, and then a short packet of 27 beats right after
+  the swap, while the sets still differ, followed by two blocks;
+* a packet of 131 beats, whose last three beats must be ignored, and a block.
+
+Every table differs from the one before in every bin, and every packet lands
+before pass X reaches the table words.
 
 Coverage of review findings
 ---------------------------
@@ -206,7 +261,9 @@ Coverage of review findings
      - ``packet_offsets`` sends one packet a block, each starting one cycle
        later after the block start than the one before, so that packets begin
        in every cycle of pass X. ``short_packet`` sends full packets in
-       consecutive blocks and then short packets.
+       consecutive blocks and then short packets. ``split_packet`` splits
+       packets across a block boundary and ends a short packet on an even
+       beat (see below).
    * - DR5 to DR8
      - Not covered by the bench. They are synthesis, placement and timing
        results.
@@ -242,3 +299,33 @@ Not covered
   beyond what the passes above produce.
 * Unknown values. The bench runs on two-state Verilator, and the four-state
   reset check is a separate script.
+* The ``test_mode`` arm of the reset synchroniser, which only scan reaches.
+* The branch of ``fdps_twiddle`` for a tripled exponent from 768 to 1535. It
+  needs a twiddle step from 256 to 511, and no pass uses one: F1 to F3 stay
+  below 256, and the steps of X, I2 and I3 lie above 511 once taken modulo
+  768.
+* Which passes saturate. Coverage counts lines and branches, and saturation
+  is an expression in every pass. The full-scale blocks of the stalls case
+  saturate some outputs, but no case aims at each pass in turn.
+
+Surviving mutants
+-----------------
+
+Two mutants of the engine's clock request survive, and no run can see them.
+Both change only power.
+
+* ``u_engine.engine_active`` without reset. The register keeps its value
+  through a reset and is rewritten at the first edge after release, because
+  ``block_start``, ``busy`` and ``tail_count`` are all reset. The engine clock
+  and the clock of the engine set may then run during the reset. Registers
+  with a reset are held by it, and the others carry only data that reset valid
+  bits mark as unused.
+* ``u_engine.tail_count[3]`` stuck at 1. The count never reaches zero, so
+  ``engine_active`` stays high and the engine clock and the engine set's clock
+  run in every cycle. The engine makes no request while ``busy`` is low, and
+  every request register at the macros is qualified by its own enable, so the
+  extra edges reach no macro pin and no output.
+
+An extra idle read of a macro changes only its DOUT register, and so shows
+only on BIST read-back. The read-back check after ``bist_en`` falls in
+``bist_release`` covers that case for every macro.

@@ -51,6 +51,10 @@ def random_table(rng, count=model.IFFT_POINTS, high=8191):
     return rng.integers(0, high + 1, size=count)
 
 
+def changed_table(rng, previous, high=4095):
+    return (previous + rng.integers(1, high + 1, size=len(previous))) % (high + 1)
+
+
 # CASES
 
 def workload(rng, args):
@@ -109,6 +113,38 @@ def short_packet(rng, args):
     return stimulus
 
 
+def split_packet(rng, args):
+    # Each table differs from the one before in every bin, so a bin taken from the wrong set shows
+    table = random_table(rng, high=4095)
+    stimulus = packet(table)
+    for _ in range(2):
+        stimulus += block(qpsk(rng, model.NEW_SYMBOLS))
+
+    # A block boundary after an odd beat leaves a table word half written in each set
+    for first_beats in (59, 75, 100):
+        table = changed_table(rng, table)
+        beats = packet(table)
+        stimulus += beats[:first_beats]
+        stimulus += block(qpsk(rng, model.NEW_SYMBOLS))
+        stimulus += beats[first_beats:]
+        stimulus += block(qpsk(rng, model.NEW_SYMBOLS))
+
+    # A short packet that ends on an even beat, while the sets still hold different tables
+    table = changed_table(rng, table)
+    stimulus += packet(table)
+    stimulus += block(qpsk(rng, model.NEW_SYMBOLS))
+    table = changed_table(rng, table)
+    stimulus += packet(table[:54])
+    for _ in range(2):
+        stimulus += block(qpsk(rng, model.NEW_SYMBOLS))
+
+    # Beats after the 128th must be ignored until the last one
+    table = changed_table(rng, table)
+    stimulus += packet(np.concatenate([table, changed_table(rng, table[:6])]))
+    stimulus += block(qpsk(rng, model.NEW_SYMBOLS))
+    return stimulus
+
+
 def table_and_blocks(count):
     def build(rng, args):
         stimulus = packet(model.rrc_weights())
@@ -127,6 +163,7 @@ CASES = {
     'reset_first': table_and_blocks(4),
     'reset_second': table_and_blocks(3),
     'after_bist': table_and_blocks(2),
+    'split_packet': split_packet,
 }
 
 
