@@ -158,9 +158,10 @@ Symbols, samples and weights are two's complement unless stated.
 
 Bits of a configuration beat outside the two weight fields are ignored.
 
-Internally a sample is ``W`` bits per component, with ``W = 16`` (the width is
-a design parameter, allowed from 14 to 16). A 12-bit input component ``s``
-enters as ``s * 2**(W-12)``, so it is left-aligned in the internal word.
+Internally a sample is ``W`` bits per component, with ``W = 14``. The width is
+a design parameter, allowed from 14 to 16, and 14 brings the block nearest its
+estimated size. A 12-bit input component ``s`` enters as ``s * 2**(W-12)``, so
+it is left-aligned in the internal word.
 
 Block framing
 -------------
@@ -343,7 +344,7 @@ Output stage
 ~~~~~~~~~~~~
 
 ``y[n] = sat(v[n] * 2**(24 - W), 16)`` for each component, that is a left
-shift of 8 at ``W = 16``. The eight passes divide by 4 each, so without this
+shift of 10 at ``W = 14``. The eight passes divide by 4 each, so without this
 gain a full-scale input would leave at about 1/256 of full scale. With all
 weights at 4096 and a constant input, ``y`` is about 3/4 of the input, the ratio of
 the two transform lengths. A weight table scaled by 4/3 gives unity gain.

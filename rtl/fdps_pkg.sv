@@ -2,7 +2,7 @@
 package fdps_pkg;
 
   // SAMPLE FORMAT
-  localparam int SAMPLE_WIDTH = 16;            // internal width W of I and Q, 14 to 16
+  localparam int SAMPLE_WIDTH = 14;            // internal width W of I and Q, 14 to 16
   localparam int INPUT_WIDTH = 12;
   localparam int OUTPUT_WIDTH = 16;
   localparam int TWIDDLE_WIDTH = 14;           // 12 fraction bits
