@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all test model-test vectors bench early floorplan-check ci signoff clean
+.PHONY: all test ci ci-function ci-layout model-test vectors bench mutants early floorplan-check signoff clean
 
 all: place
 
@@ -18,7 +18,10 @@ vectors:
 
 # FUNCTION
 bench:
-	$(SIGNOFF) run signoff/fdps.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/fdps.toml --only lock,design,bench --out build/signoff/bench -j 4
+
+mutants:
+	$(SIGNOFF) run signoff/fdps.toml --only mutants --out build/signoff/mutants -j 4
 
 # PLACED DESIGN
 early: place
@@ -28,8 +31,16 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
 
 # CONTINUOUS INTEGRATION
-test: model-test bench place early floorplan-check
+# The function checks and the flow through placement run side by side: 4 threads and 8.
+ci-function:
+	$(SIGNOFF) run signoff/fdps.toml --only lock,design,bench,mutants --out build/signoff/function -j 4
 
+ci-layout: early floorplan-check
+
+ci test: model-test
+	$(MAKE) -j2 ci-function ci-layout
+
+# SIGN-OFF
 signoff:
 	$(SIGNOFF) run signoff/fdps.toml
 

@@ -61,6 +61,9 @@ module fdps_bank_pair
   // functional access meets a change of BIST_EN.
   assign memory_block = bist_seen || bist_lock;
 
+  // Every bank pair keeps its own copy, which sits in its channel. Synthesis would otherwise merge the
+  // four copies into one flop that drives both macro columns.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_set_local <= 1'b0;

@@ -126,7 +126,7 @@ module fdps_engine
   logic [3:0] tail_count;
   logic is_pass_x;
   logic is_inverse;
-  logic pass_x_select;     // registered copies for the wide datapath multiplexers
+  logic [3:0] pass_x_select;     // one copy a lane for the wide datapath multiplexers
   logic inverse_select;
 
   assign is_pass_x = (pass == PASS_X);
@@ -160,8 +160,15 @@ module fdps_engine
   // The registered selects lag the pass by one cycle, which is harmless because no pass reaches its
   // capture or butterfly stage before its ninth cycle.
   always_ff @(posedge clk) begin
-    pass_x_select <= is_pass_x;
     inverse_select <= is_inverse;
+  end
+
+  // Synthesis would merge the lane copies back into one flop with a fanout of 128.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pass_x_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pass_x_select[lane] <= is_pass_x;
+    end
   end
 
   // The clock gate must stay open until the last write has passed the crossbar registers.
@@ -336,8 +343,8 @@ module fdps_engine
   for (genvar lane = 0; lane < 4; lane++) begin : g_butterfly
     localparam int MIRROR = (lane % 2 == 1) ? 4 - lane : lane;
 
-    assign butterfly_re[lane] = pass_x_select ? extended_re[MIRROR] : capture_re[lane];
-    assign butterfly_im[lane] = pass_x_select ? extended_im[MIRROR] : capture_im[lane];
+    assign butterfly_re[lane] = pass_x_select[lane] ? extended_re[MIRROR] : capture_re[lane];
+    assign butterfly_im[lane] = pass_x_select[lane] ? extended_im[MIRROR] : capture_im[lane];
   end
 
   fdps_radix4 #(.WIDTH(W)) u_radix4 (

@@ -39,3 +39,46 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchroniser, so the tester drives the reset of every flop directly"
+
+# PORT BUDGETS IN TEST MODES
+# The locked budgets cover function. In shift and capture the same budgets hold, and the scan and reset
+# pins come from the test controller that drives BIST, so they take the BIST budget.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "bist_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_4"

@@ -1,0 +1,369 @@
+Physical design
+===============
+
+The shaper is placed as one flat block with the eight SRAMs in two columns
+against the west and east core edges and all logic in the band between them.
+Each column holds two bank pairs. In a pair, the set 0 macro faces down and
+the set 1 macro of the same bank faces up, so that both macros have their pins
+on one shared channel. The channel holds the registers at the macro pins and
+the set multiplexers, and the central band holds the engine, the crossbars,
+the stream units and the BIST registers. Both streams enter on the north edge
+above the central band, and BIST, scan and reset enter on the south edge.
+
+.. code-block:: text
+
+   north: s_axis pins (west half of band)   m_axis pins (east half of band)
+   +------------------------------------------------------------------+
+   | bank 0 set 0  R0  |                              | bank 2 set 0 R0 |
+   |   channel 150 um  |                              |   channel       |
+   | bank 0 set 1  MX  |       central band           | bank 2 set 1 MX |
+   |                   |  input, output, sequencer    |                 |
+   | clk_core pin      |  engine, twiddle, crossbars  |                 |
+   | bank 1 set 0  R0  |  BIST registers              | bank 3 set 0 R0 |
+   |   channel 150 um  |                              |   channel       |
+   | bank 1 set 1  MX  |                              | bank 3 set 1 MX |
+   +------------------------------------------------------------------+
+   south: rst_n, test_mode, scan_en, scan_in, scan_out, bist_* pins
+
+Outline
+-------
+
+The core is sized for 46% utilisation of cells and macros in the netlist that
+the floorplan sees. That netlist has the synthesis buffers removed, one tie
+cell for every tied pin, and every flop counted at the area of its scan twin.
+The tie cells matter here because every flop without a reset has its
+``RESET_B`` tied high. ``flow/outline.tcl`` reads the synthesised database,
+applies the same steps as the floorplan, and writes the die and core areas.
+
+The die is 1.6 times as wide as it is tall, long side north. The margin
+between die and core is 10.08 um (21 sites) in x and 11.34 um (3 rows) in y,
+so rows and tracks start on the core edge. With cell area *A*\ :sub:`c`,
+macro area *A*\ :sub:`m` and margins *m*\ :sub:`x`, *m*\ :sub:`y`:
+
+* core area *A* = (*A*\ :sub:`c` + *A*\ :sub:`m`) / 0.46,
+* die height *H* solves (1.6 *H* - 2 *m*\ :sub:`x`) (*H* - 2 *m*\ :sub:`y`) = *A*,
+* the core height is rounded to whole rows of 3.78 um and the die width to
+  whole sites of 0.48 um.
+
+The first full synthesis of the RTL gave the figures below. The outline is
+computed again at every run until the RTL is frozen, and is then fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells as synthesised (macros aside)
+     - 49,525, of which 10,573 buffers
+   * - Cells without synthesis buffers
+     - 38,950
+   * - Cells at the floorplan, with one tie cell per tied pin
+     - 44,822 (5,803 flops)
+   * - Cell area with scan twins
+     - 717,717 um\ :sup:`2`
+   * - Macro area, 8 x 702.83 x 136.97 um
+     - 770,133 um\ :sup:`2`
+   * - Core area for 46%
+     - 3,234,457 um\ :sup:`2`
+   * - Die
+     - 2304.48 x 1440.18 um
+   * - Core
+     - 2284.32 x 1417.50 um, 375 rows
+   * - Utilisation at the floorplan
+     - 45.95%
+
+Macros
+------
+
+The macros are found by their master name, ``RM_IHPSG13_2P_256x32_c2_bm_bist``.
+The bank index comes from the element of the instance path named after the
+bank or the bank pair, and the set from the element named after the set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Set
+     - Orientation
+     - Column
+     - Vertical place
+   * - 0
+     - 0
+     - R0, pins down
+     - west
+     - flush with the north core edge
+   * - 0
+     - 1
+     - MX, pins up
+     - west
+     - one channel below bank 0 set 0
+   * - 1
+     - 0
+     - R0, pins down
+     - west
+     - one channel above bank 1 set 1
+   * - 1
+     - 1
+     - MX, pins up
+     - west
+     - flush with the south core edge
+   * - 2, 3
+     - 0, 1
+     - as banks 0 and 1
+     - east
+     - as banks 0 and 1
+
+A pair is 2 x 136.97 + 150 = 424 um tall, so each column leaves a gap of
+1417.5 - 2 x 424 = 570 um between its pairs. The clock pin enters there.
+
+We chose a channel of 150 um. Each channel holds the registers at both
+macros' 64 DOUT pins, the input registers of both macros and the set
+multiplexers, and will take the hold buffers of the macro inputs (about one
+delay cell per input). Across 150 um the channel mouth has 357 Metal3 and 357
+Metal5 tracks. After the router's adjustments of 0.5 on Metal3 and 0.15 on
+Metal5, 482 are usable for the about 380 signals that cross each mouth.
+
+Rows are cut 7.56 um (two rows) around every macro. This keep-out keeps cells
+and repair buffers off the macro pins and leaves room for pin access.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span
+   * - North, west half of the central band
+     - ``s_axis_*``
+     - Metal4
+     - 52 pins, about 8.3 um apart
+   * - North, east half of the central band
+     - ``m_axis_*``
+     - Metal4
+     - 67 pins, about 6.4 um apart
+   * - South, central band
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``bist_*``
+     - Metal4
+     - 237 pins, about 3.6 um apart
+   * - West, mid height
+     - ``clk_core``
+     - Metal3
+     - 1 pin
+
+The central band runs from the west column plus its keep-out to the east
+column less its keep-out. Pins stay inside it because the macros block
+Metal1 to Metal4 up to the core edge.
+
+The north pins follow the order below, west to east, with bus bits ascending.
+The transmit-chain partition to the north builds to this order. The floorplan
+writes the pin positions to ``fdps_north_pins.csv`` beside its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Pins
+   * - 1 to 48
+     - ``s_axis_tdata[0]`` to ``s_axis_tdata[47]``
+   * - 49 to 52
+     - ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+   * - 53 to 116
+     - ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``
+   * - 117 to 119
+     - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+
+The south pins follow the order of the table above, then ``bist_en``,
+``bist_sel``, the port A commands (``addr``, ``din``, ``bm``, ``men``, ``wen``,
+``ren``), the port B commands, ``bist_dout_a`` and ``bist_dout_b``.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - Metal1
+     - Rails along the rows
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - Horizontal straps over the macros
+     - 2.0 um, 2.0 um apart
+     - 40 um
+   * - TopMetal1
+     - Vertical straps over the whole die, the block's supply pins
+     - 4.0 um, 4.0 um apart
+     - 75.6 um
+
+The rails connect straight up to TopMetal1. The SRAM supply pins ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` run upright on Metal4, with ``VDD!`` over the
+lower 47 um of the macro and ``VDDARRAY!`` over the rest. A strap pitch of
+40 um therefore puts straps of both nets over each pin in either orientation.
+``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``.
+
+We draw no Metal5 straps over the rows. With Metal5 straps there, pdngen left
+the rails around every strap unconnected and stopped with PDN-0179. Metal5 is
+also the only horizontal signal layer over the macros. Nothing is drawn
+on TopMetal2. The flow runs ``check_power_grid`` on both nets after the grid is
+built, and stops on any unconnected shape or macro supply pin.
+
+Clocks and constraints
+----------------------
+
+``clk_core`` is the only clock. Three clock gates (engine, set 0, set 1) sit
+behind it, and each set's gate clocks its four macros and its registers in
+the bank pairs. The constraints are written for three modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Held by case analysis
+   * - ``func``
+     - 7.14 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - 40 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` = 1
+   * - ``capture``
+     - 40 ns
+     - ``test_mode`` = 1, ``scan_en`` = 0
+
+``test_mode`` is held high in shift as well, because the clock gates must
+pass every edge while the chains shift. ``rst_n`` is held released in shift,
+since the test bypass would otherwise clear every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay (min, max)
+     - Driver
+     - Load
+   * - ``s_axis_*``, ``m_axis_*``
+     - 0, 2.9 ns
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``bist_*``
+     - 0, 3.6 ns
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - ``scan_in``, ``scan_out``
+     - 0, 3.6 ns
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - ``rst_n`` (capture only)
+     - 0, 3.6 ns
+     - ``sg13g2_buf_4``
+     -
+
+Delays count from the mean clock arrival at the registers. Setup and hold
+uncertainty are 0.2 ns and 0.05 ns, and cells and nets carry 5% derates early
+and late. In function, ``rst_n`` reaches only the reset synchroniser, and its
+path there is bounded to one period with ``set_max_delay
+-ignore_clock_latency`` and released for hold. The scan ports share the BIST
+budget because they come from the same test controller.
+
+The flow times with the function constraints but releases ``test_mode`` and
+``scan_en``. Shift paths are then timed at the functional period, and hold
+repair covers the chains.
+
+Scan
+----
+
+All flops are swapped for their scan twins by OpenROAD's ``scan_replace``
+after the floorplan and before the power grid, because ``scan_replace``
+crashes on IHP once the grid exists. Every ``SCE`` pin is connected to
+``scan_en`` at the same step.
+
+The chains are stitched by our own script after global placement. We did not
+use ``execute_dft_plan``. It orders chains without regard to placement, may end
+a chain on a synchroniser's first stage, and in a trial run it connected a
+scan output straight to the net of a functional output port.
+
+* The scan flops are split by x into eight stripes of equal count, west to
+  east, and chain *i* takes stripe *i*.
+* A chain climbs the west half of its stripe and returns down the east half,
+  in bands of five rows walked in alternate directions, so both ends lie near
+  the south edge.
+* No chain ends on a flop of the reset synchroniser. Its last flop is moved
+  forward when needed.
+* ``scan_in[i]`` drives the first ``SCD`` and the last ``Q`` drives
+  ``scan_out[i]``, each through a buffer at the pin. The tie cell that held
+  ``scan_out[i]`` low in the RTL is removed.
+
+The first full run gave eight chains of 725 or 726 flops.
+
+Flow
+----
+
+The flow is OpenROAD-flow-scripts with our own hooks, configured in
+``flow/config.mk`` and run from the top-level Makefile. Every stage saves its
+database under ``build/flow/results/ihp-sg13g2/fdps/base``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+     - Database
+   * - ``synth``
+     - Synthesis with the slang front end, the area script of ABC and Booth
+       multipliers
+     - ``1_synth.odb``
+   * - ``outline``
+     - Die and core from the synthesised netlist
+     - ``outline.mk``
+   * - ``floorplan``
+     - Outline, pins, scan swap, macros, row keep-outs, power grid
+     - ``2_floorplan.odb``
+   * - ``place``
+     - Global placement, chain stitching, port buffers, repair of slew and
+       fanout, detailed placement
+     - ``3_place.odb``
+   * - ``place-report``
+     - Timing at both corners, electrical limits and a global route for
+       congestion
+     - reports only
+   * - ``place-image``
+     - Pictures of the placement and of the grid
+     - reports only
+
+Runs use eight threads, and each stage starts again from the previous stage's
+database, so that a run repeats. Timing-driven global placement is
+off, since timing repair waits for the clock tree.
+
+Checks
+------
+
+The flow stops on an illegal macro (outside the core, off the manufacturing
+grid, overlapping or not fixed), on a supply shape or macro supply pin that
+does not reach the grid, and on a port without a pin. The early sign-off run
+on the placed database fails on an unconstrained endpoint and on a
+constraint that names nothing.
+
+``scripts/check_floorplan.py`` holds the placed database and the flow's
+settings to the floorplan and scan targets. It reports each item and exits
+non-zero on any miss.
+
+* Utilisation of the floorplan netlist within 1 point of 46%.
+* Die ratio within 0.5% of 1.6.
+* Eight macros, one per bank and set, in their column, flush with their core
+  edge, R0 for set 0 and MX for set 1, fixed, and set 0 above set 1 with a
+  channel within 10% of 150 um.
+* No row and no cell inside any macro keep-out.
+* Every port on its edge and layer, and the north pins in the order above.
+* Eight chains from ``scan_in[i]`` to ``scan_out[i]`` through ``SCD`` and
+  ``Q``, every scan flop on exactly one chain, none ending on the reset
+  synchroniser, and ``scan_en`` at every ``SCE``.
+* ``MAX_ROUTING_LAYER`` of Metal5, signal pins at or below Metal5, and no
+  shape on TopMetal2.

@@ -1,0 +1,94 @@
+export DESIGN_NAME = fdps
+export DESIGN_NICKNAME = fdps
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR PROJECT_DIR
+
+# Fixed thread count, so that runs repeat exactly
+export NUM_CORES = 8
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/fdps_pkg.sv $(filter-out %/fdps_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/fdps_func.sdc
+export FDPS_SDC = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+export SRAM_MASTER = $(SRAM)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# ABC's area script maps for delay, and gives faster logic on this kit than the speed script.
+export ABC_AREA = 1
+export SYNTH_ARGS = -booth
+export SYNTH_REPEATABLE_BUILD = 1
+
+# OUTLINE
+# Written from the synthesised netlist by flow/outline.tcl until the outline is frozen
+export UTILIZATION_TARGET = 46
+export ASPECT_RATIO = 1.6
+# Whole sites in x and whole rows in y, so that rows and tracks start on the core edge
+export CORE_MARGINS = 10.08 11.34
+-include $(WORK_HOME)/outline.mk
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/free_test_pins.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+
+# SCAN
+export SCAN_CHAINS = 8
+export SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+export SCAN_SYNC_PATTERN = *reset_sync*
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
+export MACRO_CHANNEL = 150
+export MACRO_HALO = 7.56
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+# Timing repair waits for the clock tree, and global placement has to fit the CI budget.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# TIMING REPAIR
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

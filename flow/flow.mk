@@ -1,0 +1,27 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fdps/base
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) $(FLOW_ARGS)
+
+.PHONY: synth outline floorplan place place-image place-report
+
+synth:
+	$(ORFS) synth
+
+outline: synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=1_4_outline
+
+# Floorplan and placement always run again from the previous stage's database, so that an RTL edit
+# during a run cannot resynthesise the design behind the outline.
+floorplan: outline
+	$(ORFS) do-floorplan
+
+place: floorplan
+	$(ORFS) do-place
+
+place-image: place
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_6_image
+
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report

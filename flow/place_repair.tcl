@@ -1,0 +1,8 @@
+# Setup repair with placement parasitics, so that the tree starts from a placement near timing.
+# Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+utl::info FLW 960 "Placement violations [check_placement -verbose]."
+estimate_parasitics -placement

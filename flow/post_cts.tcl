@@ -1,0 +1,8 @@
+# Port budgets count from the mean clock arrival, which exists only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FDPS_SDC)
+source $::env(FLOW_DIR)/free_test_pins.tcl
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

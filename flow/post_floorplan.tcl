@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/ties.tcl
+source $::env(FLOW_DIR)/scan_replace.tcl
