@@ -15,12 +15,12 @@ above the central band, and BIST, scan and reset enter on the south edge.
    north: s_axis pins (west half of band)   m_axis pins (east half of band)
    +------------------------------------------------------------------+
    | bank 0 set 0  R0  |                              | bank 2 set 0 R0 |
-   |   channel 150 um  |                              |   channel       |
+   |   channel 180 um  |                              |   channel       |
    | bank 0 set 1  MX  |       central band           | bank 2 set 1 MX |
    |                   |  input, output, sequencer    |                 |
    | clk_core pin      |  engine, twiddle, crossbars  |                 |
    | bank 1 set 0  R0  |  BIST registers              | bank 3 set 0 R0 |
-   |   channel 150 um  |                              |   channel       |
+   |   channel 180 um  |                              |   channel       |
    | bank 1 set 1  MX  |                              | bank 3 set 1 MX |
    +------------------------------------------------------------------+
    south: rst_n, test_mode, scan_en, scan_in, scan_out, bist_* pins
@@ -29,11 +29,10 @@ Outline
 -------
 
 The core is sized for 46% utilisation of cells and macros in the netlist that
-the floorplan sees. That netlist has the synthesis buffers removed, one tie
-cell for every tied pin, and every flop counted at the area of its scan twin.
-The tie cells matter here because every flop without a reset has its
-``RESET_B`` tied high. ``flow/outline.tcl`` reads the synthesised database,
-applies the same steps as the floorplan, and writes the die and core areas.
+the floorplan sees. That netlist has the synthesis buffers removed, its tie
+cells shared, and every flop counted at the area of its scan twin.
+``flow/outline.tcl`` reads the synthesised database, applies the same steps as
+the floorplan, and writes the die and core areas.
 
 The die is 1.6 times as wide as it is tall, long side north. The margin
 between die and core is 10.08 um (21 sites) in x and 11.34 um (3 rows) in y,
@@ -45,32 +44,37 @@ macro area *A*\ :sub:`m` and margins *m*\ :sub:`x`, *m*\ :sub:`y`:
 * the core height is rounded to whole rows of 3.78 um and the die width to
   whole sites of 0.48 um.
 
-The first full synthesis of the RTL gave the figures below. The outline is
-computed again at every run until the RTL is frozen, and is then fixed.
+The outline is computed again at every run until the RTL is frozen, and is
+then fixed. The figures below are those of run 03 (internal width 14 bits).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Cells as synthesised (macros aside)
-     - 49,525, of which 10,573 buffers
-   * - Cells without synthesis buffers
-     - 38,950
-   * - Cells at the floorplan, with one tie cell per tied pin
-     - 44,822 (5,803 flops)
+   * - Cells at the floorplan, with shared tie cells
+     - 34,973 (5,669 flops, 1,207 tie cells)
    * - Cell area with scan twins
-     - 717,717 um\ :sup:`2`
+     - 628,555 um\ :sup:`2`
    * - Macro area, 8 x 702.83 x 136.97 um
      - 770,133 um\ :sup:`2`
-   * - Core area for 46%
-     - 3,234,457 um\ :sup:`2`
    * - Die
-     - 2304.48 x 1440.18 um
+     - 2231.52 x 1394.82 um
    * - Core
-     - 2284.32 x 1417.50 um, 375 rows
+     - 2211.36 x 1372.14 um, 363 rows
    * - Utilisation at the floorplan
-     - 45.95%
+     - 46.10%
+
+Tie cells
+---------
+
+Every flop of the kit has a reset pin, so each flop without a functional
+reset has ``RESET_B`` tied high. Synthesis leaves one tie cell for the whole
+design, and the stock flow gives each tied pin a tie cell of its own, which
+made 5,872 cells in run 01. ``flow/ties.tcl`` instead gives each group of up
+to eight pins of one register a tie cell (the kit's fanout limit is 8), and
+each constant pin of a macro one of its own, because those pins are spread
+along the macro edge. That leaves 1,207 tie cells.
 
 Macros
 ------
@@ -113,15 +117,18 @@ bank or the bank pair, and the set from the element named after the set.
      - east
      - as banks 0 and 1
 
-A pair is 2 x 136.97 + 150 = 424 um tall, so each column leaves a gap of
-1417.5 - 2 x 424 = 570 um between its pairs. The clock pin enters there.
+A pair is 2 x 136.97 + 180 = 454 um tall, so each column leaves a gap of
+1372.14 - 2 x 454 = 464 um between its pairs. The clock pin enters there.
 
-We chose a channel of 150 um. Each channel holds the registers at both
-macros' 64 DOUT pins, the input registers of both macros and the set
-multiplexers, and will take the hold buffers of the macro inputs (about one
-delay cell per input). Across 150 um the channel mouth has 357 Metal3 and 357
-Metal5 tracks. After the router's adjustments of 0.5 on Metal3 and 0.15 on
-Metal5, 482 are usable for the about 380 signals that cross each mouth.
+Each channel holds the registers at both macros' 64 DOUT pins, the input
+registers of both macros and the set multiplexers, and takes the hold
+buffers of the macro inputs. Its mouth is crossed by about 380 functional
+signals, the 150 bits of the BIST command bus, which reaches every macro,
+and 64 bits of BIST read-back, about 600 in all. Run 02, with 150 um
+channels, overflowed at the mouth of bank pair 3 and routed nets across its
+macros. At 180 um the mouth has 428 Metal3 and 428 Metal5 tracks. With the
+router's adjustments of 0.3 on Metal3 and 0.15 on Metal5, 664 of them are
+usable.
 
 Rows are cut 7.56 um (two rows) around every macro. This keep-out keeps cells
 and repair buffers off the macro pins and leaves room for pin access.
@@ -301,7 +308,7 @@ scan output straight to the net of a functional output port.
   ``scan_out[i]``, each through a buffer at the pin. The tie cell that held
   ``scan_out[i]`` low in the RTL is removed.
 
-The first full run gave eight chains of 725 or 726 flops.
+Run 03 gave eight chains of 708 or 709 flops.
 
 Flow
 ----
@@ -324,11 +331,12 @@ database under ``build/flow/results/ihp-sg13g2/fdps/base``.
      - Die and core from the synthesised netlist
      - ``outline.mk``
    * - ``floorplan``
-     - Outline, pins, scan swap, macros, row keep-outs, power grid
+     - Outline, pins, shared tie cells, scan swap, macros, row keep-outs,
+       power grid
      - ``2_floorplan.odb``
    * - ``place``
      - Global placement, chain stitching, port buffers, repair of slew and
-       fanout, detailed placement
+       fanout, detailed placement, setup repair
      - ``3_place.odb``
    * - ``place-report``
      - Timing at both corners, electrical limits and a global route for
@@ -339,8 +347,9 @@ database under ``build/flow/results/ihp-sg13g2/fdps/base``.
      - reports only
 
 Runs use eight threads, and each stage starts again from the previous stage's
-database, so that a run repeats. Timing-driven global placement is
-off, since timing repair waits for the clock tree.
+database, so that a run repeats. Timing-driven global placement is off.
+Setup is repaired once after detailed placement, with placement parasitics,
+and hold waits for the clock tree.
 
 Checks
 ------
@@ -359,7 +368,7 @@ non-zero on any miss.
 * Die ratio within 0.5% of 1.6.
 * Eight macros, one per bank and set, in their column, flush with their core
   edge, R0 for set 0 and MX for set 1, fixed, and set 0 above set 1 with a
-  channel within 10% of 150 um.
+  channel within 10% of the configured 180 um.
 * No row and no cell inside any macro keep-out.
 * Every port on its edge and layer, and the north pins in the order above.
 * Eight chains from ``scan_in[i]`` to ``scan_out[i]`` through ``SCD`` and

@@ -60,7 +60,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # MACROS
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
-export MACRO_CHANNEL = 150
+export MACRO_CHANNEL = 180
 export MACRO_HALO = 7.56
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 

@@ -25,3 +25,22 @@ place-image: place
 
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report
+
+# BACK END
+# Each stage starts from the database that the stage before it saved.
+.PHONY: cts grt route finish layout
+
+cts:
+	$(ORFS) do-cts
+
+grt:
+	$(ORFS) do-grt
+
+route:
+	$(ORFS) do-route
+
+finish:
+	$(ORFS) do-finish
+
+layout: place
+	$(MAKE) cts grt route finish
