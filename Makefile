@@ -8,6 +8,7 @@ export NUM_CORES
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # MODEL AND VECTORS
 model-test:

@@ -329,3 +329,118 @@ Both change only power.
 An extra idle read of a macro changes only its DOUT register, and so shows
 only on BIST read-back. The read-back check after ``bist_en`` falls in
 ``bist_release`` covers that case for every macro.
+
+Own checks
+----------
+
+Four scripts cover the requirements that the sign-off command does not
+measure. Each has a target in ``scripts/checks.mk`` and takes its input from a
+make variable. A script exits non-zero on a miss, on a missing or unreadable
+input, and when a tool it calls fails or runs out of time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Variable
+     - Default input
+   * - ``scan-check``
+     - ``scripts/check_scan.py``
+     - ``SCAN_ODB``
+     - ``6_final.odb``
+   * - ``reset-check``
+     - ``scripts/check_reset.py``
+     - ``RESET_RTL``
+     - ``rtl``
+   * - ``congestion-check``
+     - ``scripts/check_congestion.py``
+     - ``CONGESTION_ODB``
+     - ``5_1_grt.odb``
+   * - ``topmetal2-check``
+     - ``scripts/check_topmetal2.py``
+     - ``TOPMETAL2_GDS``
+     - ``6_final.gds``
+
+The databases and the layout are read from the flow's results folder unless
+the variable names another file.
+
+Scan shift
+~~~~~~~~~~
+
+The script traces every chain in the database from ``scan_in[i]`` through
+``SCD`` and ``Q`` to ``scan_out[i]``, through buffers, delay cells and
+inverters, and stops on a fork, a loop, a chain that ends on another port or a
+scan flop that no chain reaches. It then writes the netlist with OpenROAD and
+shifts all eight chains at once in Icarus, with ``test_mode``, ``scan_en`` and
+``rst_n`` high and a 25 MHz clock. Each chain gets its own 32-bit
+pseudo-random sequence for the length of the longest chain and 96 more
+cycles. The cells are modelled by Yosys from their Liberty functions, because
+the kit's flop models change ``Q`` in the same time step as the clock edge and
+lose bits behind a clock tree. The clock gate, which that import leaves out,
+is modelled in ``scripts/check_scan_cells.v``, and the macros are black boxes
+whose outputs float. A chain passes when its output stays unknown for exactly
+its traced length, since no flop is reset in shift, and then repeats its input
+delayed by that length with the polarity of the traced inverters. A copy of
+the placed database in which the first flop of chain 2 has its ``SCE`` tied low
+still traces, and fails the simulation on that chain. The check covers the
+chain wiring only. Capture, the clock gate enables and hold timing are not
+tested.
+
+Reset
+~~~~~
+
+The script builds the RTL in Icarus (``-g2012 -DFUNCTIONAL``) with the kit's
+SRAM model and the kit's cell model of ``sg13g2_slgcp_1``, so every register
+and memory word starts unknown. The testbench ``scripts/check_reset_tb.sv``
+holds the other inputs idle, asserts ``rst_n`` between clock edges for 4 rising
+edges of ``clk_core`` (the minimum given in the interface specification,
+section Reset), releases it and runs 200 more cycles. It samples the outputs
+at every falling edge, starting before the first rising edge of the reset. The
+check fails when ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` or
+``scan_out`` shows an unknown bit in any sample, when ``bist_dout_a`` or
+``bist_dout_b`` shows one during reset, when an assertion of the RTL fires, or
+when Icarus cannot build the RTL. After release the BIST read-back follows the
+selected macro's unread output, so it and ``m_axis_tdata`` are data and only
+counted. The first run of the check found whole-array assignments that Icarus
+cannot build and an ``m_axis_tlast`` register without reset, and both were
+fixed in the RTL. A copy of the RTL whose
+``m_axis_tlast`` register has no reset fails from the first sample. The check
+covers one reset from idle. Resets in mid-traffic and from a random state are
+left to the testbench.
+
+Congestion
+~~~~~~~~~~
+
+The global router stores a grid in the database, with the tracks of every
+gcell and layer as its capacity. Its usage counts the wires and also the
+tracks that blockages and the layer adjustments withhold. The script reads
+that grid, then routes the same database again in its own session with every
+signal net removed, so that only the withheld tracks remain. It does this once
+with the flow's router settings (``flow/global_route.tcl``) and once with the
+adjustments at zero, which leaves the blockages alone. Each macro pin keeps a
+net of its own in these runs, because the router gives a track back at every
+connected macro pin. A gcell counts as full on a layer when its wires and
+blockages take more than 90% of its tracks. The check fails when more than 1%
+of the gcell layers on Metal2 to Metal5 that do not overlap a macro are full,
+and also when a gcell holds fewer tracks than the router withholds, which
+means that the database was routed under other settings. The share of gcells
+whose wires exceed 90% of the capacity left after the adjustments is printed
+beside it and not judged, because it moves with the adjustments alone. A
+database without a global route fails, and so does a copy of a routed database
+in which a full set of Metal3 wires is added to 4,200 gcells of the central
+band (2.4%).
+
+TopMetal2
+~~~~~~~~~
+
+The script reads the layout with the KLayout Python module, takes the layer
+number of TopMetal2 from the PDK's KLayout layer map, and counts every shape
+on that layer, in any datatype and at any depth of the hierarchy. Any shape
+fails the check. It also measures the kit's recommended rule TM2.bR on the
+drawing datatype. Two edges closer than 5 um that face each other over more
+than 50 um fail when either belongs to a part of the drawing at least 5 um
+wide. With no TopMetal2 in the layout the spacing passes with nothing to
+measure, and the output says so. A small layout with two 6 um lines 3 um apart
+over 100 um fails both parts, while lines 5 um apart, lines 4 um wide or a
+run of 40 um fail only on the shape count.

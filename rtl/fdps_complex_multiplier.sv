@@ -110,7 +110,9 @@ module fdps_complex_multiplier #(
   end
 
   always_ff @(posedge clk) begin
-    reduced <= reduced_next;
+    for (int part = 0; part < 2; part++) begin
+      reduced[part] <= reduced_next[part];
+    end
   end
 
   // ROUNDING

@@ -186,13 +186,20 @@ module fdps_output
   assign rewind = arrive && !accept;
   assign move_skid = output_free && skid_valid && !output_stop;
 
+  // tlast is a control output, so it has a known value from reset on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (output_free) begin
         m_axis_tvalid <= move_skid || accept;
+      end
+      if (move_skid) begin
+        m_axis_tlast <= skid_last;
+      end else if (output_free && accept) begin
+        m_axis_tlast <= arriving_last;
       end
       if (move_skid) begin
         skid_valid <= accept;
@@ -205,10 +212,8 @@ module fdps_output
   always_ff @(posedge clk) begin
     if (move_skid) begin
       m_axis_tdata <= skid_data;
-      m_axis_tlast <= skid_last;
     end else if (output_free && accept) begin
       m_axis_tdata <= beat_data;
-      m_axis_tlast <= arriving_last;
     end
     if (accept && (move_skid || !output_free)) begin
       skid_data <= beat_data;

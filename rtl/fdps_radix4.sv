@@ -44,8 +44,10 @@ module fdps_radix4 #(
   assign z_im_next[3] = (WIDTH+2)'(diff02_im) + (WIDTH+2)'(diff13_re);
 
   always_ff @(posedge clk) begin
-    z_re <= z_re_next;
-    z_im <= z_im_next;
+    for (int k = 0; k < 4; k++) begin
+      z_re[k] <= z_re_next[k];
+      z_im[k] <= z_im_next[k];
+    end
     for (int k = 1; k < 4; k++) begin
       z_sum[k] <= (WIDTH+3)'(z_re_next[k]) + (WIDTH+3)'(z_im_next[k]);
     end

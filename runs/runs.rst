@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run at 8 threads, slow corner with 5% derates and 0.2 ns setup
+uncertainty, all flops scan flops. WNS and TNS are setup; hold is the worst
+hold slack; overflow is the global router's total. Area is standard-cell area
+without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - d1edf8f
+     - placement, no timing repair
+     - -3.248
+     - -1002
+     - -0.675 (ideal clock)
+     - 1,182 gcells
+     - not run
+     - 774,077
+     - ``01_first_placement.rst``
+   * - 02
+     - 731e9ed
+     - placement with setup repair
+     - +0.018
+     - 0
+     - -0.679 (ideal clock)
+     - 1,605 gcells
+     - not run
+     - 673,338
+     - ``02_width14_repair.rst``

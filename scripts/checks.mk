@@ -1,0 +1,22 @@
+CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/fdps/base
+SCAN_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+RESET_RTL ?= rtl
+CONGESTION_ODB ?= $(CHECKS_RESULTS)/5_1_grt.odb
+TOPMETAL2_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: checks scan-check reset-check congestion-check topmetal2-check
+
+checks: scan-check reset-check congestion-check topmetal2-check
+
+scan-check:
+	openroad -python -exit -no_splash scripts/check_scan.py $(SCAN_ODB) build/checks/scan
+
+reset-check:
+	python3 scripts/check_reset.py $(RESET_RTL) build/checks/reset
+
+congestion-check:
+	openroad -python -exit -no_splash -threads 4 scripts/check_congestion.py $(CONGESTION_ODB)
+
+topmetal2-check:
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(TOPMETAL2_GDS)
