@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all test ci ci-function ci-layout model-test vectors bench mutants early floorplan-check signoff clean
+.PHONY: all test ci ci-function ci-layout model-test vectors bench mutants early floorplan-check signoff signoff-run clean
 
 all: place
 
@@ -34,7 +34,7 @@ floorplan-check: place
 # CONTINUOUS INTEGRATION
 # The function checks and the flow through placement run side by side: 4 threads and 8.
 ci-function:
-	$(SIGNOFF) run signoff/fdps.toml --only lock,design,bench,mutants --out build/signoff/function -j 4
+	$(SIGNOFF) run signoff/fdps.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
 ci-layout: early floorplan-check
 
@@ -42,8 +42,13 @@ ci test: model-test
 	$(MAKE) -j2 ci-function ci-layout
 
 # SIGN-OFF
-signoff:
-	$(SIGNOFF) run signoff/fdps.toml
+# The whole flow from a clean build to GDS, then the sign-off command and the own checks. -k lets every
+# check run and report even when one fails.
+signoff: layout
+	$(MAKE) -k signoff-run checks
+
+signoff-run:
+	$(SIGNOFF) run signoff/fdps.toml -j $(NUM_CORES)
 
 clean:
 	rm -rf build/flow build/signoff

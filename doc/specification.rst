@@ -256,3 +256,47 @@ With ``block_done`` in cycle d, the first drain read is issued in cycle d+3
 and ``m_axis_tvalid`` rises in cycle d+9. The next block may start in cycle
 d+4 when its last beat is waiting, so a block takes the engine's 556 cycles
 and 4 more, and the latency is the engine time and 12 cycles.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (7.14 ns) is the only clock. Three clock gates
+(``fdps_clock_gate``, an ``sg13g2_slgcp_1`` with its test enable on
+``test_mode``) sit behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enabled while
+     - Clocks
+   * - Engine
+     - the engine runs, or a block starts, and until its last requests have
+       left the crossbars
+     - engine, twiddle generator, weighting, both crossbars
+   * - Set 0, set 1
+     - any request, macro access, DOUT capture or BIST command of that set is
+       in flight
+     - the set's four macros (A_CLK, B_CLK, A_BIST_CLK, B_BIST_CLK) and its
+       registers in the bank pairs
+
+Input, output, sequencer and BIST registers run on ``clk_core`` itself.
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchroniser, which ``test_mode`` bypasses. Only control state and valid
+bits have a reset. The modes are ``func`` (7.14 ns), ``shift`` (40 ns,
+``scan_en`` and ``test_mode`` high) and ``capture`` (40 ns, ``test_mode`` high,
+``scan_en`` low). The physical design document gives the constraints.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.6 to 1, long side north, sized for 46%
+utilisation of the cells and macros of the netlist that the floorplan sees.
+The macros stand in two columns flush with the west and east core edges, two
+bank pairs a column. In each pair the set 0 macro faces down (R0) and the set 1
+macro faces up (MX) across a channel of 180 um that holds both macros' pin
+registers and the set multiplexers. The engine, crossbars, stream units and
+BIST registers sit in the central band. The streams enter on the north edge
+(input west, output east, bits ascending west to east), BIST, scan and reset
+on the south edge, and the clock on the west edge. The physical design
+document gives the sizes, the pin order and the power grid.

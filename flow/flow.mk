@@ -44,3 +44,15 @@ finish:
 
 layout: place
 	$(MAKE) cts grt route finish
+
+# HAND-OFF VIEWS
+VIEWS_DIR = $(CURDIR)/build/views
+
+.PHONY: views
+
+views:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEWS_DIR=$(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEWS_DIR=$(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/fdps.sdc
+	cp $(FLOW_RESULTS)/fdps_north_pins.csv $(VIEWS_DIR)/
