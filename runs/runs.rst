@@ -39,3 +39,13 @@ without fill.
      - not run
      - 673,338
      - ``02_width14_repair.rst``
+   * - 03
+     - 5b5af20
+     - global route, hold repair running
+     - -0.207
+     - -0.4
+     - -0.626 before repair
+     - 0
+     - not run
+     - not read
+     - ``03_clock_tree_global_route.rst``

@@ -1,0 +1,71 @@
+Run 03: 180 um channels, clock tree and global route
+====================================================
+
+The flow of commit 5b5af20 from synthesis through the clock tree and global
+routing: channels of 180 um, a Metal3 routing adjustment of 0.3, every macro
+constant pin on a tie cell of its own, and ``m_axis_tlast`` with a reset. The
+stages were run one after another with ``make layout`` at 8 threads.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Value
+   * - Floorplan
+     - cells, tie cells, utilisation
+     - 34,973, 1,207, 46.10%
+   * - Placement, after setup repair
+     - setup WNS, slow corner, ideal clock
+     - +0.022 ns
+   * - Clock tree, after repair
+     - setup WNS
+     - +0.001 ns
+   * - Clock tree, after repair
+     - hold buffers inserted
+     - 1,173 (worst hold before repair -0.934 ns at a B_DIN pin)
+   * - Global route
+     - overflow, resources used
+     - 0, 34.2%
+   * - Global route
+     - setup WNS before and after repair
+     - -1.880 ns, -0.207 ns (4 endpoints)
+
+Clock tree
+----------
+
+Hold at the macro inputs is the case of finding DR8. Before repair the worst
+hold was -0.934 ns at ``B_DIN[8]`` of bank 3 set 1, against a library hold
+near 0.92 ns, and 1,002 endpoints missed. Repair added 1,173 delay buffers,
+about one a macro input, as the review budgeted. The clock gate enables of
+the two sets missed setup by 2.26 ns right after the tree, because the gate
+clock pin sits at the root while its enable comes from registers across the
+die. Repair resized and buffered that path to a positive slack.
+
+Global route
+------------
+
+The global route had no overflow at 34% of the resources, so the wider
+channels cured the congestion of run 02. The own congestion check reads
+0.04% of gcells above 90% of their tracks on a global route of the same
+placement. With routing parasitics, setup repair stopped at -0.207 ns on
+four ``a_dout_q`` registers of bank pair 0 set 1. These are the SRAM read
+paths (clock to A_DOUT about 5.3 ns at the slow corner), the path that the
+plan's budget gives about 1 ns of margin. Clocking the macros early, as the
+review of DR8 proposes, would help both this path and the hold at the macro
+inputs.
+
+Hold repair after the global route found 172 endpoints, the worst at -0.626 ns
+on the scan input (SCD) of those ``a_dout_q`` registers, which are chained
+behind flops on another clock branch. Each repair iteration reroutes
+incrementally, so this step ran for more than 30 minutes.
+
+Not reached in this session
+---------------------------
+
+Detailed routing, fill, GDS and the full sign-off run had not finished when
+the session ended, so there are no routed, DRC, LVS, IR-drop or sign-off
+timing figures yet.
