@@ -53,17 +53,17 @@ then fixed. The figures below are those of run 03 (internal width 14 bits).
    * - Figure
      - Value
    * - Cells at the floorplan, with shared tie cells
-     - 34,973 (5,669 flops, 1,207 tie cells)
+     - 35,185 (5,669 flops, 1,206 tie cells)
    * - Cell area with scan twins
-     - 628,555 um\ :sup:`2`
+     - 630,136 um\ :sup:`2`
    * - Macro area, 8 x 702.83 x 136.97 um
      - 770,133 um\ :sup:`2`
    * - Die
-     - 2231.52 x 1394.82 um
+     - 2237.76 x 1398.60 um
    * - Core
-     - 2211.36 x 1372.14 um, 363 rows
+     - 2217.60 x 1375.92 um, 364 rows
    * - Utilisation at the floorplan
-     - 46.10%
+     - 45.89%
 
 Tie cells
 ---------
@@ -74,7 +74,7 @@ design, and the stock flow gives each tied pin a tie cell of its own, which
 made 5,872 cells in run 01. ``flow/ties.tcl`` instead gives each group of up
 to eight pins of one register a tie cell (the kit's fanout limit is 8), and
 each constant pin of a macro one of its own, because those pins are spread
-along the macro edge. That leaves 1,207 tie cells.
+along the macro edge. That leaves 1,206 tie cells.
 
 Macros
 ------
@@ -118,7 +118,7 @@ bank or the bank pair, and the set from the element named after the set.
      - as banks 0 and 1
 
 A pair is 2 x 136.97 + 180 = 454 um tall, so each column leaves a gap of
-1372.14 - 2 x 454 = 464 um between its pairs. The clock pin enters there.
+1375.92 - 2 x 454 = 468 um between its pairs. The clock pin enters there.
 
 Each channel holds the registers at both macros' 64 DOUT pins, the input
 registers of both macros and the set multiplexers, and takes the hold

@@ -16,14 +16,20 @@ Figures
      - Figure
      - Value
    * - Floorplan
-     - cells, tie cells, utilisation
-     - 34,973, 1,207, 46.10%
+     - cells, tie cells, die, utilisation
+     - 35,185, 1,206, 2237.76 x 1398.60 um, 45.89%
+   * - Placement, after setup repair
+     - cells, cell area
+     - 40,599, 678,963 um2
    * - Placement, after setup repair
      - setup WNS, slow corner, ideal clock
-     - +0.022 ns
+     - +0.001 ns
+   * - Clock tree
+     - cells, cell area
+     - 43,542, 764,987 um2
    * - Clock tree, after repair
      - setup WNS
-     - +0.001 ns
+     - +0.044 ns
    * - Clock tree, after repair
      - hold buffers inserted
      - 1,173 (worst hold before repair -0.934 ns at a B_DIN pin)

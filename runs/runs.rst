@@ -47,5 +47,5 @@ without fill.
      - -0.626 before repair
      - 0
      - not run
-     - not read
+     - 764,987
      - ``03_clock_tree_global_route.rst``

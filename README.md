@@ -13,9 +13,10 @@ two sets of four banks, which swap roles every block.
 ## Status
 
 The RTL, the model and the testbench are complete, and the block is placed
-and timed on its floorplan. The back end to GDS and the full sign-off run are
-in progress, so the block is **not signed off**. Open items are in
-`signoff/pending` and in the run records.
+and timed on its floorplan. The back end has run through the clock tree and
+global routing (run 03). Detailed routing, GDS and the full sign-off run have
+not been made yet, so the block is **not signed off**, and the RTL is not yet
+frozen. Open items are in `signoff/pending` and in the run records.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -25,9 +26,11 @@ in progress, so the block is **not signed off**. Open items are in
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | signoff `coverage`, 5b5af20 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | signoff `mutants`, 5b5af20 |
 | Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty, scan flops | slack at least 0 | +0.018 ns placed (ideal clock) | run 02, 731e9ed |
-| Cells as placed | about 31,000 | 39,856 (at the narrowest allowed width, 14 bits) | run 02, 731e9ed |
-| Outline | 1.6:1, 46% starting utilisation | 2231.52 x 1394.82 um, 46.1% | run 03, 8e2acda |
-| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.04% (own check on a global route of the run 03 placement) | run 03, 8e2acda |
+| Cells as placed | about 31,000 | 40,599 after placement, 43,542 with the clock tree and hold buffers (at the narrowest allowed width, 14 bits) | run 03, 5b5af20 |
+| Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.9% | run 03, 5b5af20 |
+| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.04% (own check on a global route of the run 03 placement); no overflow after the clock tree | run 03, 8e2acda and 5b5af20 |
+| Setup after global route | slack at least 0 | -0.207 ns on four SRAM read paths | run 03, 5b5af20 |
+| Hold at the macro inputs | slack at least 0 | met after 1,173 hold buffers (clock tree stage, placement parasitics) | run 03, 5b5af20 |
 | Static IR drop | at most 3% per rail | not run yet | |
 | Sign-off | SIGNOFF PASS at 140 MHz | not run yet | |
 
