@@ -64,6 +64,30 @@ plan's budget gives about 1 ns of margin. Clocking the macros early, as the
 review of DR8 proposes, would help both this path and the hold at the macro
 inputs.
 
+The clock tree shows why. The tree builder puts the eight macros of a set on
+a tree of their own and balances it against the set's registers with six
+delay buffers (``delaybuf_6`` to ``delaybuf_11``, about 0.6 ns at the slow
+corner), so the macros are clocked as late as their registers:
+
+.. code-block:: text
+
+   1.135 ^ g_set_gate[1].u_set_gate.u_cell/GCLK (sg13g2_slgcp_1)
+   1.330 ^ delaybuf_6_clk_core/X (sg13g2_buf_16)
+   ...
+   1.833 ^ delaybuf_11_clk_core/X (sg13g2_buf_16)
+   2.765 ^ g_bank[0].u_bank_pair.g_set[1].u_sram.u_macro/A_CLK
+   8.415 ^ g_bank[0].u_bank_pair.g_set[1].u_sram.u_macro/A_DOUT[7]
+   9.635 ^ g_bank[0].u_bank_pair.g_set[1].a_dout_q[7]$_DFF_P_/CLK
+
+Without those buffers the macros would be clocked about 0.6 ns early, which
+is the margin the read path lacks and part of the hold that the macro inputs
+need. We tried ``clock_tree_synthesis -no_insertion_delay`` on the same
+placement. It dropped the separate macro trees altogether and left the gated
+trees unbalanced against the ungated ones: 2,625 hold endpoints, hold repair
+stopping at -1.042 ns and setup at -0.280 ns. It was not kept. The next run
+will keep the stock tree and take the delay buffers out of the macro branches
+after it is built, with a scripted step before timing repair.
+
 Hold repair after the global route found 172 endpoints, the worst at -0.626 ns
 on the scan input (SCD) of those ``a_dout_q`` registers, which are chained
 behind flops on another clock branch. Each repair iteration reroutes
