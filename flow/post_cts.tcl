@@ -3,6 +3,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FDPS_SDC)
 source $::env(FLOW_DIR)/free_test_pins.tcl
 
+source $::env(FLOW_DIR)/early_macro_clock.tcl
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

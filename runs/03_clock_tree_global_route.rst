@@ -84,9 +84,40 @@ is the margin the read path lacks and part of the hold that the macro inputs
 need. We tried ``clock_tree_synthesis -no_insertion_delay`` on the same
 placement. It dropped the separate macro trees altogether and left the gated
 trees unbalanced against the ungated ones: 2,625 hold endpoints, hold repair
-stopping at -1.042 ns and setup at -0.280 ns. It was not kept. The next run
-will keep the stock tree and take the delay buffers out of the macro branches
-after it is built, with a scripted step before timing repair.
+stopping at -1.042 ns and setup at -0.280 ns. It was not kept.
+
+We kept the stock tree instead and take the delay buffers out of the macro
+branches after it is built, before timing repair (``flow/early_macro_clock.tcl``).
+On the same placement, at the clock-tree stage with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stock tree
+     - Macro branches without delay buffers
+   * - Delay buffers on macro branches
+     - 12
+     - 0 (13 removed)
+   * - Hold endpoints before repair
+     - 1,002
+     - 572
+   * - Hold buffers inserted
+     - 1,173
+     - 563
+   * - Slack of ``a_dout_q[7]`` of bank pair 0 set 1 (SRAM read), slow
+     - +0.492 ns
+     - +1.086 ns
+   * - Worst setup into a macro input, slow
+     - not read
+     - +5.53 ns
+   * - Worst setup and hold after repair
+     - +0.044 ns, +0.030 ns
+     - +0.045 ns, +0.030 ns
+
+The read paths gain 0.6 ns, which covers the -0.207 ns that the global route
+showed, and half of the hold buffers are no longer needed. The global route
+and detailed routing of this tree were started at the end of the session.
 
 Hold repair after the global route found 172 endpoints, the worst at -0.626 ns
 on the scan input (SCD) of those ``a_dout_q`` registers, which are chained
