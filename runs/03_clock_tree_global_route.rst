@@ -130,3 +130,31 @@ Not reached in this session
 Detailed routing, fill, GDS and the full sign-off run had not finished when
 the session ended, so there are no routed, DRC, LVS, IR-drop or sign-off
 timing figures yet.
+
+Review findings DR7 and DR8
+---------------------------
+
+On the tree with early macro clocks, at the clock-tree stage with placement
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - Worst slack
+   * - B_DOUT to its register at the macro (DR7)
+     - slow, setup
+     - +1.272 ns
+   * - Read-back multiplexer to ``bist_dout_a`` (DR7)
+     - slow, setup
+     - +0.983 ns
+   * - Into a macro address pin (DR8)
+     - fast, hold
+     - +0.032 ns
+   * - Into a macro data pin (DR8)
+     - slow, hold
+     - +0.142 ns
+
+Hold at the macro pins is met at both corners with 563 hold buffers. These
+figures come before routing and before the sign-off extraction.
