@@ -49,3 +49,13 @@ without fill.
      - not run
      - 764,987
      - ``03_clock_tree_global_route.rst``
+   * - 04
+     - 7f8f524
+     - global route (early macro clocks), detailed route running
+     - +0.013
+     - 0
+     - -0.088 before repair
+     - 0
+     - not run
+     - not read
+     - ``03_clock_tree_global_route.rst``

@@ -29,7 +29,7 @@ frozen. Open items are in `signoff/pending` and in the run records.
 | Cells as placed | about 31,000 | 40,599 after placement, 43,542 with the clock tree and hold buffers (at the narrowest allowed width, 14 bits) | run 03, 5b5af20 |
 | Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.9% | run 03, 5b5af20 |
 | Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.04% (own check on a global route of the run 03 placement); no overflow after the clock tree | run 03, 8e2acda and 5b5af20 |
-| Setup after global route | slack at least 0 | -0.207 ns on four SRAM read paths with the stock clock tree; the read paths have +1.086 ns at the clock-tree stage once the macros are clocked early, not yet routed | run 03, 5b5af20 and 7f8f524 |
+| Setup after global route | slack at least 0 | +0.013 ns with the macros clocked early (-0.207 ns with the stock tree) | run 04, 7f8f524 |
 | Hold at the macro inputs | slack at least 0 | met at both corners with 563 hold buffers (clock-tree stage, placement parasitics, macros clocked early) | run 03, 7f8f524 |
 | Static IR drop | at most 3% per rail | not run yet | |
 | Sign-off | SIGNOFF PASS at 140 MHz | not run yet | |
