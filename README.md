@@ -70,7 +70,9 @@ off.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make vectors` | Writes the bench vectors in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
-| `make signoff` | The whole sign-off run |
+| `make layout` | Placement, clock tree, global and detailed routing, fill and GDS (run through global routing so far) |
+| `make signoff` | The whole flow, then the sign-off command and the own checks (`make checks`); not yet run to a verdict |
+| `make views` | Hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the north pin order (not yet run) |
 
 `build/` holds everything that is built. Runs use 8 threads and repeat
 exactly at that count.
