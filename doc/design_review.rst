@@ -108,7 +108,8 @@ table and in runs/.
        flagged half of a word.
      - Bench run ``short_packet``, which loads a full table, then a short
        packet while the two sets differ, then short packets in consecutive
-       blocks.
+       blocks. Bench run ``split_packet``, with packets split across a block
+       boundary and ending on an even beat.
    * - R3
      - A BIST command sent with the first or last edge of ``bist_en`` reaches
        its macro in the cycle after BIST_EN rises or just before it falls.
