@@ -4,3 +4,8 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Clock layers
+# On Metal2 and Metal3 a leaf net of 300 um added up to 0.5 ns at the fast corner, which left 144 hold misses
+# after the tree. The clock takes Metal4 and Metal5, as the tree builder assumed (clock_wires.tcl).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
