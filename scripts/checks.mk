@@ -5,9 +5,9 @@ CONGESTION_ODB ?= $(CHECKS_RESULTS)/5_1_grt.odb
 TOPMETAL2_GDS ?= $(CHECKS_RESULTS)/6_final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: checks scan-check reset-check congestion-check topmetal2-check
+.PHONY: checks scan-check reset-check congestion-check topmetal2-check final-floorplan-check
 
-checks: scan-check reset-check congestion-check topmetal2-check
+checks: scan-check reset-check congestion-check topmetal2-check final-floorplan-check
 
 scan-check:
 	openroad -python -exit -no_splash scripts/check_scan.py $(SCAN_ODB) build/checks/scan
@@ -20,3 +20,7 @@ congestion-check:
 
 topmetal2-check:
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(TOPMETAL2_GDS)
+
+# Utilisation at the floorplan, and the macros, pins, chains and layers as routed
+final-floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESULTS)/2_floorplan.odb
