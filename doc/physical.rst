@@ -165,23 +165,9 @@ The central band runs from the west column plus its keep-out to the east
 column less its keep-out. Pins stay inside it because the macros block
 Metal1 to Metal4 up to the core edge.
 
-The north pins follow the order below, west to east, with bus bits ascending.
-The transmit-chain partition to the north builds to this order. The floorplan
-writes the pin positions to ``fdps_north_pins.csv`` beside its database.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Position
-     - Pins
-   * - 1 to 48
-     - ``s_axis_tdata[0]`` to ``s_axis_tdata[47]``
-   * - 49 to 52
-     - ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
-   * - 53 to 116
-     - ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``
-   * - 117 to 119
-     - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+The north pins follow the order that the specification fixes (section
+Floorplan, North pin order). The floorplan writes the pin positions to
+``fdps_north_pins.csv`` beside its database.
 
 The south pins follow the order of the table above, then ``bist_en``,
 ``bist_sel``, the port A commands (``addr``, ``din``, ``bm``, ``men``, ``wen``,

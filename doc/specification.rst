@@ -300,3 +300,35 @@ BIST registers sit in the central band. The streams enter on the north edge
 (input west, output east, bits ascending west to east), BIST, scan and reset
 on the south edge, and the clock on the west edge. The physical design
 document gives the sizes, the pin order and the power grid.
+
+North pin order
+~~~~~~~~~~~~~~~
+
+The north pins are fixed at RTL freeze. The transmit-chain partition to the
+north builds to this order. Every pin is on Metal4 at the die's north edge
+(y = 1398.60 um), and positions run west to east, bus bits ascending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Pins
+     - x (um)
+   * - 1 to 48
+     - ``s_axis_tdata[0]`` to ``s_axis_tdata[47]``
+     - 724.32 to 1084.32
+   * - 49 to 52
+     - ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - 1092.00 to 1115.04
+   * - 53 to 116
+     - ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``
+     - 1121.76 to 1496.64
+   * - 117 to 119
+     - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - 1502.40 to 1514.40
+
+Each stream's pins sit on the Metal4 tracks nearest an even spread. Input
+pins are 7.68 um apart (7.20 um after bits 12 and 38), output pins 5.76 or
+6.24 um apart, and ``m_axis_tdata[0]`` is 6.72 um east of ``s_axis_tready``.
+``make views`` copies the exact positions (``fdps_north_pins.csv``) with the
+other hand-off views.
