@@ -119,7 +119,8 @@ The read paths gain 0.6 ns, which covers the -0.207 ns that the global route
 showed, and half of the hold buffers are no longer needed. Run 04 took this
 tree through global routing: no overflow (34.2% of resources), setup repair
 ended at +0.013 ns with routing parasitics, and hold repair started from 144
-endpoints with a worst of -0.088 ns, against 172 and -0.626 ns in run 03.
+endpoints with a worst of -0.292 ns, against 172 and -0.626 ns in run 03
+(run 05 gives the log).
 
 Hold repair after the global route found 172 endpoints, the worst at -0.626 ns
 on the scan input (SCD) of those ``a_dout_q`` registers, which are chained

@@ -51,11 +51,21 @@ without fill.
      - ``03_clock_tree_global_route.rst``
    * - 04
      - 7f8f524
-     - global route (early macro clocks), detailed route running
+     - global route (early macro clocks), stopped during hold repair
      - +0.013
      - 0
-     - -0.088 before repair
+     - -0.292 before repair
      - 0
      - not run
      - not read
      - ``03_clock_tree_global_route.rst``
+   * - 05
+     - 7f8f524
+     - global route again, stopped during hold repair after 30 minutes
+     - +0.013
+     - 0
+     - -0.019 after 130 iterations
+     - 0
+     - not run
+     - not read
+     - ``05_clock_layers.rst``
