@@ -58,6 +58,10 @@ def overlaps(box, area):
     return box.xMax() > area[0] and box.xMin() < area[2] and box.yMax() > area[1] and box.yMin() < area[3]
 
 
+def covers(box, area):
+    return box.xMin() <= area[0] and box.yMin() <= area[1] and box.xMax() >= area[2] and box.yMax() >= area[3]
+
+
 def is_pass_through(inst):
     name = inst.getMaster().getName()
     return "buf" in name or "dlygate" in name
@@ -107,6 +111,16 @@ def check_outline(block, ratio):
     check(abs(actual / ratio - 1.0) <= RATIO_TOLERANCE, f"die ratio {actual:.4f} (target {ratio}, long side north)")
 
 
+def check_between_pairs(block, upper, lower):
+    area = (upper.xMin(), lower.yMax(), upper.xMax(), upper.yMin())
+    blocked = any(not blockage.isSoft() and covers(blockage.getBBox(), area) for blockage in block.getBlockages())
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.isPlaced() and overlaps(inst.getBBox(), area)]
+    check(blocked and not cells,
+          f"no cells between the pairs at x = {area[0] / block.getDbUnitsPerMicron():.2f} um "
+          f"({'blocked' if blocked else 'no blockage'}, {len(cells)} cells inside)")
+
+
 def check_macros(block, settings):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
@@ -146,6 +160,7 @@ def check_macros(block, settings):
         if (upper, 1) in macros and (lower, 0) in macros:
             check(macros[upper, 1].getBBox().yMin() > macros[lower, 0].getBBox().yMax(),
                   f"bank pair {upper} above bank pair {lower}")
+            check_between_pairs(block, macros[upper, 1].getBBox(), macros[lower, 0].getBBox())
 
     for inst in macros.values():
         box = inst.getBBox()
