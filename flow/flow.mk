@@ -36,11 +36,12 @@ cts:
 grt:
 	$(ORFS) do-grt
 
+# The stock do-route and do-finish run global routing again and leave out the GDS.
 route:
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 layout: place
 	$(MAKE) cts grt route finish
