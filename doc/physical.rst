@@ -133,6 +133,14 @@ usable.
 Rows are cut 7.56 um (two rows) around every macro. This keep-out keeps cells
 and repair buffers off the macro pins and leaves room for pin access.
 
+The space between the two pairs of a column (703 by 468 um) is covered by a
+hard placement blockage. A net from there reaches a channel only around the
+end of a macro, which the placer and the repair steps don't see. In run 06,
+which still placed 8,689 cells there, such nets carried up to 0.37 pF at
+global route, 64 pins broke their slew limit, four ``A_DOUT`` pins their
+capacitance limit, and an SRAM read register missed setup. Without that
+space, 1.62 mm\ :sup:`2` of the core remains for 0.68 mm\ :sup:`2` of cells.
+
 Pins
 ----
 
@@ -355,7 +363,8 @@ non-zero on any miss.
 * Eight macros, one per bank and set, in their column, flush with their core
   edge, R0 for set 0 and MX for set 1, fixed, and set 0 above set 1 with a
   channel within 10% of the configured 180 um.
-* No row and no cell inside any macro keep-out.
+* No row and no cell inside any macro keep-out, and a hard placement blockage
+  with no cell between the two pairs of each column.
 * Every port on its edge and layer, and the north pins in the order above.
 * Eight chains from ``scan_in[i]`` to ``scan_out[i]`` through ``SCD`` and
   ``Q``, every scan flop on exactly one chain, none ending on the reset

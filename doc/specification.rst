@@ -296,7 +296,8 @@ The macros stand in two columns flush with the west and east core edges, two
 bank pairs a column. In each pair the set 0 macro faces down (R0) and the set 1
 macro faces up (MX) across a channel of 180 um that holds both macros' pin
 registers and the set multiplexers. The engine, crossbars, stream units and
-BIST registers sit in the central band. The streams enter on the north edge
+BIST registers sit in the central band, and the space between the two pairs
+of a column holds no cells. The streams enter on the north edge
 (input west, output east, bits ascending west to east), BIST, scan and reset
 on the south edge, and the clock on the west edge. The physical design
 document gives the sizes, the pin order and the power grid.
