@@ -17,13 +17,13 @@ above the central band, and BIST, scan and reset enter on the south edge.
    | bank 0 set 0  R0  |                              | bank 2 set 0 R0 |
    |   channel 180 um  |                              |   channel       |
    | bank 0 set 1  MX  |       central band           | bank 2 set 1 MX |
-   |                   |  input, output, sequencer    |                 |
-   | clk_core pin      |  engine, twiddle, crossbars  |                 |
+   | no cells          |  input, output, sequencer    | no cells        |
+   |                   |  engine, twiddle, crossbars  |                 |
    | bank 1 set 0  R0  |  BIST registers              | bank 3 set 0 R0 |
    |   channel 180 um  |                              |   channel       |
    | bank 1 set 1  MX  |                              | bank 3 set 1 MX |
    +------------------------------------------------------------------+
-   south: rst_n, test_mode, scan_en, scan_in, scan_out, bist_* pins
+   south: rst_n, test_mode, scan_en, scan_in, scan_out, bist_* and clk_core pins
 
 Outline
 -------
@@ -161,13 +161,9 @@ Pins
      - 67 pins, about 6.4 um apart
    * - South, central band
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
-       ``bist_*``
+       ``bist_*``, ``clk_core``
      - Metal4
-     - 237 pins, about 3.6 um apart
-   * - West, mid height
-     - ``clk_core``
-     - Metal3
-     - 1 pin
+     - 238 pins, about 3.4 um apart
 
 The central band runs from the west column plus its keep-out to the east
 column less its keep-out. Pins stay inside it because the macros block
@@ -179,7 +175,11 @@ Floorplan, North pin order). The floorplan writes the pin positions to
 
 The south pins follow the order of the table above, then ``bist_en``,
 ``bist_sel``, the port A commands (``addr``, ``din``, ``bm``, ``men``, ``wen``,
-``ren``), the port B commands, ``bist_dout_a`` and ``bist_dout_b``.
+``ren``), ``clk_core``, the port B commands, ``bist_dout_a`` and ``bist_dout_b``.
+The clock pin thus lies 57 um west of the band's middle. The plan had it on
+the west edge between the pairs, but that space holds no cells, and the
+tree's root buffers could not be placed near it (DPL-0036 on a delay buffer
+of the root in the first run with the blockage).
 
 Power grid
 ----------

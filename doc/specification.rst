@@ -298,8 +298,8 @@ macro faces up (MX) across a channel of 180 um that holds both macros' pin
 registers and the set multiplexers. The engine, crossbars, stream units and
 BIST registers sit in the central band, and the space between the two pairs
 of a column holds no cells. The streams enter on the north edge
-(input west, output east, bits ascending west to east), BIST, scan and reset
-on the south edge, and the clock on the west edge. The physical design
+(input west, output east, bits ascending west to east), and BIST, scan, reset
+and the clock on the south edge. The physical design
 document gives the sizes, the pin order and the power grid.
 
 North pin order

@@ -21,9 +21,8 @@ NORTH_ORDER = (
     + [f"m_axis_tdata[{bit}]" for bit in range(64)]
     + ["m_axis_tlast", "m_axis_tvalid", "m_axis_tready"]
 )
-SOUTH_PORTS = ["test_mode", "scan_en", "scan_in", "scan_out", "rst_n"]
-WEST_PORTS = ["clk_core"]
-EDGE_LAYERS = {"north": "Metal4", "south": "Metal4", "west": "Metal3"}
+SOUTH_PORTS = ["test_mode", "scan_en", "scan_in", "scan_out", "rst_n", "clk_core"]
+EDGE_LAYERS = {"north": "Metal4", "south": "Metal4"}
 
 failures = []
 
@@ -203,8 +202,6 @@ def check_pins(block):
             wanted = "north"
         elif name.startswith("bist_") or re.sub(r"\[\d+\]$", "", name) in SOUTH_PORTS:
             wanted = "south"
-        elif name in WEST_PORTS:
-            wanted = "west"
         else:
             wanted = "none"
         if side != wanted or layer != EDGE_LAYERS.get(wanted):
