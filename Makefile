@@ -47,8 +47,9 @@ ci test: model-test
 signoff: layout
 	$(MAKE) -k signoff-run checks
 
+# The run writes its main figures to runs/signoff.csv, for the record check of later runs.
 signoff-run:
-	$(SIGNOFF) run signoff/fdps.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/fdps.toml -j $(NUM_CORES) --record
 
 clean:
 	rm -rf build/flow build/signoff
