@@ -31,8 +31,10 @@ Outline
 The core is sized for 46% utilisation of cells and macros in the netlist that
 the floorplan sees. That netlist has the synthesis buffers removed, its tie
 cells shared, and every flop counted at the area of its scan twin.
-``flow/outline.tcl`` reads the synthesised database, applies the same steps as
-the floorplan, and writes the die and core areas.
+``flow/outline.tcl`` reads the synthesised database and applies the same
+steps as the floorplan. It derived the die and core areas below, which are
+frozen in ``flow/config.mk``, and now reports the utilisation that the
+netlist gives on the frozen core.
 
 The die is 1.6 times as wide as it is tall, long side north. The margin
 between die and core is 10.08 um (21 sites) in x and 11.34 um (3 rows) in y,
@@ -44,8 +46,9 @@ macro area *A*\ :sub:`m` and margins *m*\ :sub:`x`, *m*\ :sub:`y`:
 * the core height is rounded to whole rows of 3.78 um and the die width to
   whole sites of 0.48 um.
 
-The outline is computed again at every run until the RTL is frozen, and is
-then fixed. The figures below are those of run 03 (internal width 14 bits).
+The outline was fixed at RTL freeze, from the figures below (run 03,
+internal width 14 bits, unchanged in run 07). The die is 3,129,731
+um\ :sup:`2`.
 
 .. list-table::
    :header-rows: 1

@@ -34,12 +34,14 @@ export SYNTH_ARGS = -booth
 export SYNTH_REPEATABLE_BUILD = 1
 
 # OUTLINE
-# Written from the synthesised netlist by flow/outline.tcl until the outline is frozen
+# Frozen with the RTL. flow/outline.tcl derived it from the synthesised netlist at 46% and 1.6:1, and now
+# reports the utilisation that the netlist gives on it.
 export UTILIZATION_TARGET = 46
 export ASPECT_RATIO = 1.6
 # Whole sites in x and whole rows in y, so that rows and tracks start on the core edge
 export CORE_MARGINS = 10.08 11.34
--include $(WORK_HOME)/outline.mk
+export DIE_AREA = 0 0 2237.76 1398.60
+export CORE_AREA = 10.08 11.34 2227.68 1387.26
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/free_test_pins.tcl

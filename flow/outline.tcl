@@ -59,11 +59,10 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 
 puts [format "outline: %d cells (%d flops), cell area %.0f um2 with scan twins, macro area %.0f um2" \
   $cells $flops $cell_area $macro_area]
-puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, %d rows, utilisation %.2f%%, ratio %.4f" \
+puts [format "outline: derived die %.2f x %.2f um, core %.2f x %.2f um, %d rows, utilisation %.2f%%, ratio %.4f" \
   $die_width $die_height $core_width $core_height $rows $utilization [expr {$die_width / $die_height}]]
 
-set out [open $::env(WORK_HOME)/outline.mk w]
-puts $out [format "export DIE_AREA = 0 0 %.2f %.2f" $die_width $die_height]
-puts $out [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $margin_x $margin_y \
-  [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
-close $out
+# FROZEN OUTLINE
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set frozen [expr {100.0 * ($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+puts [format "outline: the frozen core (%s) gives a utilisation of %.2f%%" $::env(CORE_AREA) $frozen]
