@@ -1,9 +1,11 @@
 # Metal2 is kept light because detailed routing slows most where it is crowded. These values are set for the
 # router only, because the placer reads them too and inflates cells against them.
+# With the space between the pairs blocked, the mouth of bank pair 3's channel overflowed by one track in
+# nine gcells on Metal3 and Metal5 at 0.3 and 0.15, so those two layers keep a little less in reserve.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Clock layers
 # On Metal2 and Metal3 a leaf net of 300 um added up to 0.5 ns at the fast corner, which left 144 hold misses
