@@ -25,6 +25,10 @@ set_load 0.010 $stream_outputs
 set_load 0.020 $bist_outputs
 set_load 0.020 $test_outputs
 
+# DESIGN RULES
+# The kit's Liberty sets a default fanout limit of 8. Stated here, repair_design repairs it too.
+set_max_fanout 8 [current_design]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -4,6 +4,7 @@ read_sdc $::env(FDPS_SDC)
 source $::env(FLOW_DIR)/free_test_pins.tcl
 
 source $::env(FLOW_DIR)/early_macro_clock.tcl
+source $::env(FLOW_DIR)/reset_tree.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
