@@ -28,7 +28,7 @@ place-report: place
 
 # BACK END
 # Each stage starts from the database that the stage before it saved.
-.PHONY: cts grt route finish layout
+.PHONY: cts grt route finish layout eco layout-image review-report
 
 cts:
 	$(ORFS) do-cts
@@ -45,6 +45,27 @@ finish:
 
 layout: place
 	$(MAKE) cts grt route finish
+
+# TIMING ECO
+# Repairs on the routed database, written as the fill stage of the variant eco, whose report and GDS stages
+# then run as in the base flow.
+ECO_WORK = $(FLOW_WORK)/results/ihp-sg13g2/fdps/eco
+eco:
+	mkdir -p $(ECO_WORK)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/6_0_eco.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_WORK)/6_0_eco.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_WORK)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_WORK)/6_0_eco.spef
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# Small picture of the final layout, signal routing shown
+layout-image:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image_final.tcl RUN_LOG_NAME_STEM=6_image
+
+# Slack of the review findings DR7 and DR8 on the final layout
+review-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_review.tcl RUN_LOG_NAME_STEM=6_review
 
 # HAND-OFF VIEWS
 VIEWS_DIR = $(CURDIR)/build/views

@@ -2,10 +2,15 @@ include = "signoff/fdps.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder and the variant that holds the final layout (eco after the timing ECO)
+[vars]
+flow = "build/flow"
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/fdps/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/fdps/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/fdps/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/fdps/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/fdps/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/fdps/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

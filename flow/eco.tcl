@@ -1,0 +1,65 @@
+# Timing ECO on the routed block. The repairs run on parasitics extracted from the detailed routes, which
+# are longer than the global routes that the stage repairs saw. Only nets whose pins changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco.odb 6_0_eco.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# STATE BEFORE THE EDITS
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIRS ON EXTRACTED PARASITICS
+remove_fillers
+read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+set nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 990 "ECO: $changed instances new, moved or resized; [dict size $nets] nets routed again."
+global_route -end_incremental
+
+# DETAILED ROUTE AND FILL
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 64 -verbose 1
+repair_antennas
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
