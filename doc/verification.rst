@@ -333,7 +333,7 @@ only on BIST read-back. The read-back check after ``bist_en`` falls in
 Own checks
 ----------
 
-Four scripts cover the requirements that the sign-off command does not
+Five scripts cover the requirements that the sign-off command does not
 measure. Each has a target in ``scripts/checks.mk`` and takes its input from a
 make variable. A script exits non-zero on a miss, on a missing or unreadable
 input, and when a tool it calls fails or runs out of time.
@@ -361,9 +361,20 @@ input, and when a tool it calls fails or runs out of time.
      - ``scripts/check_topmetal2.py``
      - ``TOPMETAL2_GDS``
      - ``6_final.gds``
+   * - ``final-floorplan-check``
+     - ``scripts/check_floorplan.py``
+     - none
+     - ``6_final.odb`` and ``2_floorplan.odb``
 
 The databases and the layout are read from the flow's results folder unless
-the variable names another file.
+the variable names another file. The floorplan check is the one that CI runs
+on the placed database (utilisation at the floorplan, outline, macros and
+their keep-outs, the blockage between the pairs, pins, chains and layers),
+here run on the routed database.
+
+No clock-pin slew check is written, because no SDC of the project sets a
+transition limit on clock paths. The clock tree is held to the Liberty limits
+that the sign-off command's electrical check applies to every pin.
 
 Scan shift
 ~~~~~~~~~~

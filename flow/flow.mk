@@ -56,7 +56,7 @@ eco:
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_WORK)/6_0_eco.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_WORK)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_WORK)/6_0_eco.spef
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco MATCH_CELL_FOOTPRINT=0 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Small picture of the final layout, signal routing shown
