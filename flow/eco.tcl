@@ -53,9 +53,12 @@ global_route -end_incremental
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter 64 -verbose 1
-if {[repair_antennas]} {
+# Antenna repair in rounds, as the flow's detailed routing stage does
+set rounds 0
+while {$rounds < 5 && [repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter 64 -verbose 1
+  incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
