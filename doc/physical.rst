@@ -325,11 +325,11 @@ database under ``build/flow/results/ihp-sg13g2/fdps/base``.
        multipliers
      - ``1_synth.odb``
    * - ``outline``
-     - Die and core from the synthesised netlist
-     - ``outline.mk``
+     - Utilisation that the synthesised netlist gives on the frozen core
+     - report only
    * - ``floorplan``
      - Outline, pins, shared tie cells, scan swap, macros, row keep-outs,
-       power grid
+       blockage between the pairs, power grid
      - ``2_floorplan.odb``
    * - ``place``
      - Global placement, chain stitching, port buffers, repair of slew and
@@ -342,11 +342,38 @@ database under ``build/flow/results/ihp-sg13g2/fdps/base``.
    * - ``place-image``
      - Pictures of the placement and of the grid
      - reports only
+   * - ``cts``
+     - Clock tree against Metal4 and Metal5 wires, delay buffers taken off
+       the macro branches, reset tree of ``sg13g2_buf_8``, SDC read again,
+       setup and hold repair
+     - ``4_cts.odb``
+   * - ``grt``
+     - Global route with the clock on Metal4 and Metal5, repairs with routing
+       parasitics, antenna repair, then one more round of repairs
+     - ``5_1_grt.odb``
+   * - ``route``
+     - Detailed route with antenna repair, fill cells
+     - ``5_route.odb``
+   * - ``finish``
+     - Extraction, final report, GDS
+     - ``6_final.odb``, ``6_final.gds``
+   * - ``eco``
+     - Repairs on the SPEF of the routed block, routing of the touched nets,
+       antenna repair, fill, report and GDS
+     - ``eco/6_final.odb``
 
 Runs use eight threads, and each stage starts again from the previous stage's
 database, so that a run repeats. Timing-driven global placement is off.
 Setup is repaired once after detailed placement, with placement parasitics,
 and hold waits for the clock tree.
+
+The clock is routed on Metal4 and Metal5, and the tree is built against their
+resistance. On Metal2 and Metal3 a leaf net of 300 um cost 0.5 ns at the fast
+corner (run 05). The repairs at global routing are repeated after antenna
+repair, because the diodes and the rerouted nets moved a clock-gate enable
+from met to -0.59 ns (run 08). The routes that detailed routing gives the
+channel registers are still longer than their global routes, and most setup
+and electrical misses first appear there (runs 07 and 08).
 
 Checks
 ------

@@ -69,3 +69,44 @@ without fill.
      - not run
      - not read
      - ``05_clock_layers.rst``
+   * - 06
+     - e590ed8
+     - detailed route, stopped in antenna repair
+     - -0.52 at global route
+     - -1.32 at global route
+     - +0.030 after repair
+     - 0
+     - 0 after the first route
+     - not read
+     - ``06_routed_first_floorplan.rst``
+   * - 07
+     - 882b57d
+     - GDS and sign-off (clean checkout)
+     - -1.914 (sign-off)
+     - -123.9 (sign-off)
+     - -0.019 (sign-off, fast)
+     - 0
+     - 0 (router); DRC see record
+     - see record
+     - ``07_clean_signoff.rst``
+   * - 08
+     - 427be36
+     - GDS (from run 07's placement)
+     - -1.27 (flow report)
+     - -36.4 (flow report)
+     - 5 endpoints miss (flow report)
+     - 0
+     - 0 (router)
+     - not read
+     - ``08_reset_tree_repairs.rst``
+   * - 09
+     - 1addc57
+     - ECO on run 07, GDS and sign-off
+     - -1.76 (flow report)
+     - -26.0 (flow report)
+     - met (flow report)
+     - 0
+     - 0 (router)
+     - see record
+     - ``09_timing_eco.rst``
+
