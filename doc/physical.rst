@@ -182,7 +182,8 @@ The south pins follow the order of the table above, then ``bist_en``,
 The clock pin thus lies 57 um west of the band's middle. The plan had it on
 the west edge between the pairs, but that space holds no cells, and the
 tree's root buffers could not be placed near it (DPL-0036 on a delay buffer
-of the root in the first run with the blockage).
+of the root in the first run with the blockage). The blockage and the pin's
+move depart from the plan and have not had a review of their own.
 
 Power grid
 ----------

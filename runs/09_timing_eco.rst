@@ -61,3 +61,25 @@ only one round of antenna repair, which left 4 nets with antenna violations
 and OpenROAD stopped on the fragment after its last command, once the
 database and SDC were written; the report and GDS stages were then started
 by hand.
+
+Sign-off
+--------
+
+``signoff run signoff/fdps.toml -j 8 -D flow=... -D variant=eco`` on the
+ECO's layout was stopped during DRC, so it has no verdict. Every other check
+had finished:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 110 s
+           fail nets: 4 nets break an antenna rule: _01953_ on Metal4 at g_bank[3].u_bank_pair.g_set[0].b_din_q[0]$_SDFF_PP0_/D (ratio 267.91, at most 200.00), net4043 on Metal3 at load_slew4078/A (ratio 508.17, at most 200.00), ...
+   FAIL  electrical   13 of 28 items passed, 218 s
+           fail slew/func/slow_1p08V_125C: 57 pins over; worst _67864_/B1 4.507 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 84 pins over; worst fanout5696/X 700.7 fF (at most 300), fanout3961/X 694.1 fF (at most 600)
+   FAIL  slack        56 of 57 items passed, 222 s
+           fail setup/func/slow_1p08V_125C: -2.5431 ns (at least 0), u_bist.bist_seen$_DFF_P_/Q to g_bank[1].u_bank_pair.g_set[0].b_men_q$_DFF_PN0_/D; 90 of 13197 endpoints miss, by 58.44 ns in all
+
+Hold passes at every corner and in every mode, and lock, design, size, bench,
+structure, equiv, crossings, placement, coverage, grid, parasitics, corners,
+macros, power, gatesim, constrained, clocks, exceptions, sdc, routing, ir,
+mutants, rtl and lvs pass. DRC, goals and record did not run.

@@ -8,31 +8,45 @@ which 192 samples are kept: 4/3 samples per symbol. One radix-4 and radix-3
 butterfly engine does all eight passes out of eight two-port 256x32 SRAMs in
 two sets of four banks, which swap roles every block.
 
-![Placed block](runs/layout.png)
+![Routed block, run 07](runs/layout.png)
 
 ## Status
 
-The RTL, the model and the testbench are complete, and the block is placed
-and timed on its floorplan. The back end has run through the clock tree and
-global routing (run 03). Detailed routing, GDS and the full sign-off run have
-not been made yet, so the block is **not signed off**, and the RTL is not yet
-frozen. Open items are in `signoff/pending` and in the run records.
+The RTL is frozen at commit 5b5af20, and the outline (2237.76 x 1398.60 um,
+45.89% starting utilisation) and the north pin order are written into the
+specification. `make signoff` has taken the block from a clean checkout to GDS
+and through the whole sign-off run (run 07, commit 882b57d; the run was
+resumed by hand after detailed routing, as its record says), and a timing ECO
+on that routed database has been judged by most of the sign-off checks as
+well (run 09; its DRC was stopped unfinished). The block is
+**not signed off**. Setup, hold and the electrical limits miss after detailed
+routing, and each miss stands in `signoff/pending` with its figure. The
+flow at the head of the repository adds run 08's changes (reset tree, fanout
+limit, repairs after antenna repair), whose routed timing was much like run
+07's and which has had no sign-off run. The layout picture above is run 07's
+routed block.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Block period, input always valid | at most 640 cycles | 567 cycles | bench `workload`, 5b5af20 |
-| Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | bench `workload`, `rated`, 5b5af20 |
-| Output against the model | bit for bit | all 11 bench runs match | signoff `bench`, 5b5af20 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | signoff `coverage`, 5b5af20 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | signoff `mutants`, 5b5af20 |
-| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty, scan flops | slack at least 0 | +0.018 ns placed (ideal clock) | run 02, 731e9ed |
-| Cells as placed | about 31,000 | 40,599 after placement, 43,542 with the clock tree and hold buffers (at the narrowest allowed width, 14 bits) | run 03, 5b5af20 |
-| Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.9% | run 03, 5b5af20 |
-| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.04% (own check on a global route of the run 03 placement); no overflow after the clock tree | run 03, 8e2acda and 5b5af20 |
-| Setup after global route | slack at least 0 | +0.013 ns with the macros clocked early (-0.207 ns with the stock tree) | run 04, 7f8f524 |
-| Hold at the macro inputs | slack at least 0 | met at both corners with 563 hold buffers (clock-tree stage, placement parasitics, macros clocked early) | run 03, 7f8f524 |
-| Static IR drop | at most 3% per rail | not run yet | |
-| Sign-off | SIGNOFF PASS at 140 MHz | not run yet | |
+| Block period, input always valid | at most 640 cycles | 567 cycles | sign-off `bench`, run 07, 882b57d |
+| Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | sign-off `bench`, run 07, 882b57d |
+| Output against the model | bit for bit | all 11 bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 07, 882b57d |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 07, 882b57d |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 07, 882b57d |
+| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | **-1.914 ns** in `func`, 194 endpoints (-2.543 ns, 90 endpoints after the ECO); met in `shift` and `capture` | sign-off `slack`, run 07, 882b57d; run 09 |
+| Hold, fast corner, 50 ps uncertainty | slack at least 0 | **-0.019 ns**, 13 endpoints on scan paths (met after the ECO) | sign-off `slack`, run 07, 882b57d; run 09 |
+| Slew and capacitance | Liberty limits | **98 slew and 107 capacitance misses** at the slow corner (57 and 84 after the ECO) | sign-off `electrical`, run 07, 882b57d; run 09 |
+| Hold at the macro inputs (DR8) | slack at least 0 | +0.006 ns fast, +0.043 ns slow, 209 hold buffers | `make review-report`, run 07, 882b57d |
+| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +0.418 ns and +2.548 ns | `make review-report`, run 07, 882b57d |
+| Cells as placed | about 31,000 | 43,388 cells, 761,825 um2 without fill, in the routed block (at the narrowest allowed width, 14 bits) | run 07, 882b57d |
+| Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.89% | frozen at 10e0667 |
+| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.04% (77 of 177,200 gcell layers, all on Metal4) | `make congestion-check`, run 07, 882b57d |
+| Static IR drop | at most 3% per rail | 0.15% on VDD, 0.14% on VSS, fed over the TopMetal1 pins | sign-off `ir`, run 07, 882b57d |
+| DRC, LVS, antennas, routing | clean | clean (the kit's DRC decks took 2 h) | sign-off `drc`, `lvs`, `antenna`, `routing`, run 07, 882b57d |
+| Power at 140 MHz on the workload | none set | 114.0 mW | sign-off `power`, run 07, 882b57d |
+| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make scan-check`, run 07, 882b57d |
+| No shape on TopMetal2 | none | no shape | `make topmetal2-check`, run 07, 882b57d |
+| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL**: 27 checks pass, `slack` and `electrical` fail (listed in `signoff/pending` since) | run 07, 882b57d |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
@@ -70,9 +84,17 @@ off.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make vectors` | Writes the bench vectors in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
-| `make layout` | Placement, clock tree, global and detailed routing, fill and GDS (run through global routing so far) |
-| `make signoff` | The whole flow, then the sign-off command and the own checks (`make checks`); not yet run to a verdict |
-| `make views` | Hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the north pin order (not yet run) |
+| `make layout` | Placement, clock tree, global and detailed routing, fill and GDS |
+| `make eco` | Timing ECO on the routed database, written as the flow variant `eco` with its own report and GDS |
+| `make signoff` | The whole flow, then `signoff run --record` and the own checks (`make checks`) |
+| `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, and the floorplan check on the routed database |
+| `make review-report`, `make layout-image` | Slack of the review findings DR7 and DR8, and the small picture of the final layout |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist, SPEF, SDC and the north pin order |
 
 `build/` holds everything that is built. Runs use 8 threads and repeat
-exactly at that count.
+exactly at that count. `signoff run signoff/fdps.toml -D variant=eco` judges
+the ECO's layout instead of the flow's, and `-D flow=DIR` a flow folder
+elsewhere.
+
+`make signoff` does not include the ECO yet: the ECO of run 09 left the worst
+setup path worse than it found it (runs/09_timing_eco.rst).
