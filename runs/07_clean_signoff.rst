@@ -97,8 +97,18 @@ The same slew and capacitance misses appear in all three modes, and the hold
 miss at the fast corner too. Setup in shift and capture (40 ns) passes, and so
 does every check not listed here: lock, design, bench, coverage, mutants,
 gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-routing, antenna, power, ir, lvs, corners, parasitics, clocks, sdc,
-constrained and exceptions. Static IR drop is 0.14% on VSS and 0.15% on VDD,
+routing, antenna, power, ir, lvs, drc, corners, parasitics, clocks, sdc,
+constrained, exceptions and goals. The kit's DRC decks took 7,300 s. The run
+ended:
+
+.. code-block:: text
+
+   figures: bench_block_cycles=567 bench_latency_cycles=575 synth_cells=42957 die_area_um2=3.1297e+06 core_area_um2=3.0512e+06 cell_area_um2=7.6182e+05 wire_length_um=3.8178e+06 power_mw=114.01 period_ns=7.14 setup_slack_ns=-1.9139 hold_slack_ns=-0.018605 timed_endpoints=41010 exceptions=9 excepted_endpoints=6 max_delays_ns=7.14
+   SIGNOFF FAIL fdps (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. The misses now stand in
+``signoff/pending``; a run of the two failing checks on the same layout with
+those rows reads OPEN for both. Static IR drop is 0.14% on VSS and 0.15% on VDD,
 fed over the 90 TopMetal1 pin shapes of each net, so the chip's own drop comes
 on top of it.
 

@@ -86,8 +86,8 @@ without fill.
      - -123.9 (sign-off)
      - -0.019 (sign-off, fast)
      - 0
-     - 0 (router); DRC see record
-     - see record
+     - 0 (sign-off DRC)
+     - 761,825
      - ``07_clean_signoff.rst``
    * - 08
      - 427be36
@@ -106,7 +106,7 @@ without fill.
      - -26.0 (flow report)
      - met (flow report)
      - 0
-     - 0 (router)
-     - see record
+     - 0 (router); DRC not finished
+     - not read
      - ``09_timing_eco.rst``
 
