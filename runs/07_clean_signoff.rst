@@ -107,10 +107,13 @@ ended:
    SIGNOFF FAIL fdps (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Its figures are in ``runs/signoff.csv``. The misses now stand in
-``signoff/pending``; a run of the two failing checks on the same layout with
-those rows reads OPEN for both. Static IR drop is 0.14% on VSS and 0.15% on VDD,
-fed over the 90 TopMetal1 pin shapes of each net, so the chip's own drop comes
-on top of it.
+``signoff/pending``, and a run of the two failing checks on the same layout
+with those rows reads OPEN for both.
+
+Static IR drop is 0.146% on VSS and 0.145% on VDD, fed over the 90 TopMetal1
+pin shapes of each net, so the chip's own drop comes on top of it. Power on
+the workload is 114.0 mW at the typical corner, 42.2 mW of it in the clock
+network and 17.1 mW in the macros.
 
 The worst setup path (slow corner, the tree's buffers left out):
 

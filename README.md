@@ -38,14 +38,15 @@ routed block.
 | Slew and capacitance | Liberty limits | **98 slew and 107 capacitance misses** at the slow corner (57 and 84 after the ECO) | sign-off `electrical`, run 07, 882b57d; run 09 |
 | Hold at the macro inputs (DR8) | slack at least 0 | +0.006 ns fast, +0.043 ns slow, 209 hold buffers | `make review-report`, run 07, 882b57d |
 | SRAM read and BIST read-back setup (DR7) | slack at least 0 | +0.418 ns and +2.548 ns | `make review-report`, run 07, 882b57d |
-| Cells as placed | about 31,000 | 43,388 cells, 761,825 um2 without fill, in the routed block (at the narrowest allowed width, 14 bits) | run 07, 882b57d |
+| Cells as placed | about 31,000 | 43,388 cells, 761,825 um2 without fill, 50.2% of the core with the macros, in the routed block (at the narrowest allowed width, 14 bits) | sign-off `placement`, run 07, 882b57d |
 | Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.89% | frozen at 10e0667 |
 | Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.04% (77 of 177,200 gcell layers, all on Metal4) | `make congestion-check`, run 07, 882b57d |
-| Static IR drop | at most 3% per rail | 0.15% on VDD, 0.14% on VSS, fed over the TopMetal1 pins | sign-off `ir`, run 07, 882b57d |
+| Static IR drop | at most 3% per rail | 0.145% on VDD, 0.146% on VSS, fed over the TopMetal1 pins | sign-off `ir`, run 07, 882b57d |
 | DRC, LVS, antennas, routing | clean | clean (the kit's DRC decks took 2 h) | sign-off `drc`, `lvs`, `antenna`, `routing`, run 07, 882b57d |
 | Power at 140 MHz on the workload | none set | 114.0 mW | sign-off `power`, run 07, 882b57d |
 | Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make scan-check`, run 07, 882b57d |
 | No shape on TopMetal2 | none | no shape | `make topmetal2-check`, run 07, 882b57d |
+| No control output unknown after reset (Icarus) | none | none in 205 samples | `make reset-check`, run 07, 882b57d |
 | Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL**: 27 checks pass, `slack` and `electrical` fail (listed in `signoff/pending` since) | run 07, 882b57d |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
