@@ -49,6 +49,8 @@ export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export LOAD_ADDITIONAL_FILES = 0
+# Wire and via parasitics matched to the sign-off extraction, one set a corner
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 
 # SCAN
@@ -72,8 +74,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-# Timing repair waits for the clock tree, and global placement has to fit the CI budget.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven: in run 07 the last gates of long control cones (the sequencer's init_wr_en, the BIST's
+# bist_seen) sat in the central band, up to 1 mm from their registers in the bank channels, and their nets
+# routed 1.7 to 2.2 times as long as estimated.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # TIMING REPAIR

@@ -1,5 +1,8 @@
-# Timing ECO on the routed block. The repairs run on parasitics extracted from the detailed routes, which
-# are longer than the global routes that the stage repairs saw. Only nets whose pins changed are routed again.
+# Timing ECO on the routed block. The repairs run on the sign-off command's own extraction of the routed
+# block, one file a corner (ECO_SPEF_DIR), because the flow's estimates and its own extraction read setup
+# 0.7 to 1.9 ns better than sign-off on run 07. Nets that the repairs make or change get placement estimates
+# (run 09 left them with none, EST-0027, and a new buf_1 then drove 0.63 pF). Only nets whose pins changed
+# are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
@@ -13,9 +16,13 @@ foreach inst [$block getInsts] {
 
 # REPAIRS ON EXTRACTED PARASITICS
 remove_fillers
-read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+estimate_parasitics -placement
+foreach {corner spef} $::env(ECO_SPEFS) {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef
+}
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
@@ -54,8 +61,13 @@ set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter 64 -verbose 1
 # Antenna repair in rounds, as the flow's detailed routing stage does
-set rounds 0
-while {$rounds < 5 && [repair_antennas]} {
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1
+}
+set rounds 1
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter 64 -verbose 1
   incr rounds

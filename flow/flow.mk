@@ -48,15 +48,20 @@ layout: place
 
 # TIMING ECO
 # Repairs on the routed database, written as the fill stage of the variant eco, whose report and GDS stages
-# then run as in the base flow.
+# then run as in the base flow. The repairs read the sign-off command's own extraction of the base layout,
+# one file a corner.
 ECO_WORK = $(FLOW_WORK)/results/ihp-sg13g2/fdps/eco
+ECO_PARASITICS = $(CURDIR)/build/signoff/eco-input
+ECO_SETTINGS = FLOW_VARIANT=eco MATCH_CELL_FOOTPRINT=0 SETUP_SLACK_MARGIN=0.05 \
+  ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics ECO_SPEFS="slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef"
 eco:
+	$(SIGNOFF) run signoff/fdps.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=base \
+	  --out $(ECO_PARASITICS) -j $(NUM_CORES)
 	mkdir -p $(ECO_WORK)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/6_0_eco.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_WORK)/6_0_eco.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_WORK)/5_route.sdc
-	cp $(FLOW_RESULTS)/6_final.spef $(ECO_WORK)/6_0_eco.spef
-	$(ORFS) FLOW_VARIANT=eco MATCH_CELL_FOOTPRINT=0 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Small picture of the final layout, signal routing shown

@@ -1,3 +1,5 @@
+# The stage script sources the platform's parasitics after loading; the flow's own apply again.
+source $::env(LAYER_PARASITICS_FILE)
 # Setup repair with placement parasitics, so that the tree starts from a placement near timing.
 # Hold waits for the clock tree.
 estimate_parasitics -placement
