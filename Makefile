@@ -45,6 +45,7 @@ ci test: model-test
 # The whole flow from a clean build to GDS, then the sign-off command and the own checks. -k lets every
 # check run and report even when one fails.
 signoff: layout
+	$(MAKE) eco
 	$(MAKE) -k signoff-run checks
 
 # The run writes its main figures to runs/signoff.csv, for the record check of later runs.

@@ -2,6 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fdps/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+# The final layout is the timing ECO's
+FINAL_VARIANT = eco
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(FINAL_VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) $(FLOW_ARGS)
 
 .PHONY: synth outline floorplan place place-image place-report
@@ -21,7 +24,7 @@ place: floorplan
 	$(ORFS) do-place
 
 place-image: place
-	QT_QPA_PLATFORM=offscreen $(ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_6_image
+	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_6_image
 
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report
@@ -47,30 +50,38 @@ layout: place
 	$(MAKE) cts grt route finish
 
 # TIMING ECO
-# Repairs on the routed database, written as the fill stage of the variant eco, whose report and GDS stages
-# then run as in the base flow. The repairs read the sign-off command's own extraction of the base layout,
-# one file a corner.
-ECO_WORK = $(FLOW_WORK)/results/ihp-sg13g2/fdps/eco
+# Repairs on the routed database in two rounds, each written as the fill stage of a flow variant (eco1 from
+# base, then eco from eco1) whose report and GDS stages then run as in the base flow. Each round reads the
+# sign-off command's own extraction of the layout before it, one file a corner. On run 07 one round took
+# setup from -1.914 ns (194 endpoints) to -0.733 ns (13), since the nets that it makes are only estimated.
 ECO_PARASITICS = $(CURDIR)/build/signoff/eco-input
-ECO_SETTINGS = FLOW_VARIANT=eco MATCH_CELL_FOOTPRINT=0 SETUP_SLACK_MARGIN=0.05 \
-  ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics ECO_SPEFS="slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef"
+ECO_SPEFS = "slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef"
+
+# $(1): the variant to repair, $(2): the variant to write
+define eco_round
+	$(SIGNOFF) run signoff/fdps.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(1) \
+	  --out $(ECO_PARASITICS)/$(2) -j $(NUM_CORES)
+	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(2)
+	cp $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(1)/6_final.odb $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(2)/6_0_eco.odb
+	cp $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(1)/6_final.sdc $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(2)/6_0_eco.sdc
+	cp $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(1)/6_final.sdc $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(2)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=$(2) MATCH_CELL_FOOTPRINT=0 SETUP_SLACK_MARGIN=0.05 \
+	  ECO_SPEF_DIR=$(ECO_PARASITICS)/$(2)/parasitics ECO_SPEFS=$(ECO_SPEFS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
+endef
+
 eco:
-	$(SIGNOFF) run signoff/fdps.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=base \
-	  --out $(ECO_PARASITICS) -j $(NUM_CORES)
-	mkdir -p $(ECO_WORK)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/6_0_eco.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_WORK)/6_0_eco.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_WORK)/5_route.sdc
-	$(ORFS) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call eco_round,base,eco1)
+	$(call eco_round,eco1,eco)
 
 # Small picture of the final layout, signal routing shown
 layout-image:
-	QT_QPA_PLATFORM=offscreen $(ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image_final.tcl RUN_LOG_NAME_STEM=6_image
+	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image_final.tcl RUN_LOG_NAME_STEM=6_image
 
 # Slack of the review findings DR7 and DR8 on the final layout
 review-report:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_review.tcl RUN_LOG_NAME_STEM=6_review
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/report_review.tcl RUN_LOG_NAME_STEM=6_review
 
 # HAND-OFF VIEWS
 VIEWS_DIR = $(CURDIR)/build/views
@@ -78,8 +89,8 @@ VIEWS_DIR = $(CURDIR)/build/views
 .PHONY: views
 
 views:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEWS_DIR=$(VIEWS_DIR)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEWS_DIR=$(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/fdps.sdc
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEWS_DIR=$(VIEWS_DIR)
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEWS_DIR=$(VIEWS_DIR)
+	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/
+	cp $(FINAL_RESULTS)/6_final.sdc $(VIEWS_DIR)/fdps.sdc
 	cp $(FLOW_RESULTS)/fdps_north_pins.csv $(VIEWS_DIR)/

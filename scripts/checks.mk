@@ -1,8 +1,10 @@
 CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/fdps/base
-SCAN_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+# The final layout: the timing ECO's
+CHECKS_FINAL ?= build/flow/results/ihp-sg13g2/fdps/eco
+SCAN_ODB ?= $(CHECKS_FINAL)/6_final.odb
 RESET_RTL ?= rtl
 CONGESTION_ODB ?= $(CHECKS_RESULTS)/5_1_grt.odb
-TOPMETAL2_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+TOPMETAL2_GDS ?= $(CHECKS_FINAL)/6_final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: checks scan-check reset-check congestion-check topmetal2-check final-floorplan-check
@@ -23,4 +25,4 @@ topmetal2-check:
 
 # Utilisation at the floorplan, and the macros, pins, chains and layers as routed
 final-floorplan-check:
-	$(PYTHON) scripts/check_floorplan.py $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESULTS)/2_floorplan.odb
+	$(PYTHON) scripts/check_floorplan.py $(CHECKS_FINAL)/6_final.odb $(CHECKS_RESULTS)/2_floorplan.odb

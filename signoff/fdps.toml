@@ -2,10 +2,10 @@ include = "signoff/fdps.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's work folder and the variant that holds the final layout (eco after the timing ECO)
+# The flow's work folder and the variant that holds the final layout: the timing ECO's (base before it)
 [vars]
 flow = "build/flow"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/fdps/base/1_2_yosys.v"
