@@ -359,22 +359,41 @@ database under ``build/flow/results/ihp-sg13g2/fdps/base``.
      - Extraction, final report, GDS
      - ``6_final.odb``, ``6_final.gds``
    * - ``eco``
-     - Repairs on the SPEF of the routed block, routing of the touched nets,
+     - Two rounds of repairs on the sign-off command's extraction of the
+       routed block, one file a corner; routing of the touched nets,
        antenna repair, fill, report and GDS
-     - ``eco/6_final.odb``
+     - ``eco1/6_final.odb``, then ``eco/6_final.odb``
 
 Runs use eight threads, and each stage starts again from the previous stage's
-database, so that a run repeats. Timing-driven global placement is off.
-Setup is repaired once after detailed placement, with placement parasitics,
-and hold waits for the clock tree.
+database, so that a run repeats. Global placement is timing-driven. Setup is
+repaired once after detailed placement, with placement parasitics, and hold
+waits for the clock tree.
+
+The flow's wire and via estimates (``flow/set_rc.tcl``) are the platform's,
+with two changes that follow the sign-off extraction: each via cut has the
+technology LEF's resistance (20 ohm on Via1 to Via4, where the platform's
+figures give 2 ohm), and capacitance is scaled by 1.12 at the slow corner and
+0.88 at the fast one. On run 07's routed block the flow's placement estimates
+read the worst setup slack as -0.07 ns where sign-off read -1.914 ns. The
+routed nets of more than 100 fF, mostly into the channel registers, came out
+1.3 times their placement estimate and 1.2 times their global-route estimate
+(medians), up to 2.2 times on the worst path. Run 11, with these estimates and
+timing-driven placement, routed with -0.573 ns and 3 setup misses where run 10
+had -1.971 ns and 185.
 
 The clock is routed on Metal4 and Metal5, and the tree is built against their
 resistance. On Metal2 and Metal3 a leaf net of 300 um cost 0.5 ns at the fast
 corner (run 05). The repairs at global routing are repeated after antenna
 repair, because the diodes and the rerouted nets moved a clock-gate enable
-from met to -0.59 ns (run 08). The routes that detailed routing gives the
-channel registers are still longer than their global routes, and most setup
-and electrical misses first appear there (runs 07 and 08).
+from met to -0.59 ns (run 08).
+
+The timing ECO closes what remains after detailed routing. Each round reads
+the sign-off command's extraction of the layout before it (``signoff run
+--only parasitics``), gives the nets that it makes placement estimates,
+repairs slew, capacitance and fanout, then setup with a margin of 0.05 ns and
+hold with 0.03 ns, legalises, routes the nets whose pins changed and repairs
+antennas. The second round repairs on the extraction of the first, since the
+first round's new nets were only estimated.
 
 Checks
 ------

@@ -110,3 +110,23 @@ without fill.
      - not read
      - ``09_timing_eco.rst``
 
+   * - 10
+     - 225dcd7
+     - GDS and sign-off (clean checkout, uninterrupted)
+     - -1.971 (sign-off)
+     - -115.1 (sign-off)
+     - -0.028 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 764,365
+     - ``10_clean_signoff_head.rst``
+   * - 11
+     - 621ddb0, 4033d2c
+     - two ECO rounds on run 07, partial sign-off
+     - -0.124 (sign-off)
+     - -0.21 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - ``11_eco_on_signoff_extraction.rst``
