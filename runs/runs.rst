@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run at 8 threads, slow corner with 5% derates and 0.2 ns setup
+Every run at 8 threads unless its record says otherwise, slow corner with 5% derates and 0.2 ns setup
 uncertainty, all flops scan flops. WNS and TNS are setup; hold is the worst
 hold slack; overflow is the global router's total. Area is standard-cell area
 without fill.
@@ -130,3 +130,13 @@ without fill.
      - 0 (router)
      - not read
      - ``11_eco_on_signoff_extraction.rst``
+   * - 12
+     - 621ddb0, 4033d2c
+     - GDS, two ECO rounds, sign-off (working tree, 4 threads)
+     - met (sign-off)
+     - 0 (sign-off)
+     - met (sign-off); removal -0.023 in capture
+     - 0
+     - 0 (router)
+     - 764,817
+     - ``12_matched_estimates_eco.rst``

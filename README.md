@@ -8,46 +8,54 @@ which 192 samples are kept: 4/3 samples per symbol. One radix-4 and radix-3
 butterfly engine does all eight passes out of eight two-port 256x32 SRAMs in
 two sets of four banks, which swap roles every block.
 
-![Routed block, run 07](runs/layout.png)
+![Routed block after the timing ECO, run 12](runs/layout.png)
 
 ## Status
 
 The RTL is frozen at commit 5b5af20, and the outline (2237.76 x 1398.60 um,
 45.89% starting utilisation) and the north pin order are written into the
-specification. `make signoff` has taken the block from a clean checkout to GDS
-and through the whole sign-off run (run 07, commit 882b57d; the run was
-resumed by hand after detailed routing, as its record says), and a timing ECO
-on that routed database has been judged by most of the sign-off checks as
-well (run 09; its DRC was stopped unfinished). The block is
-**not signed off**. Setup, hold and the electrical limits miss after detailed
-routing, and each miss stands in `signoff/pending` with its figure. The
-flow at the head of the repository adds run 08's changes (reset tree, fanout
-limit, repairs after antenna repair), whose routed timing was much like run
-07's and which has had no sign-off run. The layout picture above is run 07's
-routed block.
+specification. The block is **not signed off**.
+
+* Run 10 is one uninterrupted `make signoff` from a clean checkout of commit
+  225dcd7: GDS, the whole sign-off run and the own checks. Verdict SIGNOFF
+  FAIL: 27 checks pass, DRC and LVS among them; setup misses by 1.971 ns and
+  the electrical limits miss (runs/10_clean_signoff_head.rst).
+* Since then the flow estimates wires as sign-off extracts them, places for
+  timing, and ends in two rounds of timing ECO on sign-off's own extraction
+  (commits 621ddb0 and 4033d2c). Run 12 took the block through that flow and
+  signed off the ECO's layout: setup and hold are met in every mode at every
+  corner. A removal check in capture mode (-0.023 ns) and 3 slew and 44
+  capacitance pins remain (runs/12_matched_estimates_eco.rst). Run 12 ran in
+  the working tree at 4 threads, not as `make signoff` from a clean checkout;
+  `make signoff` at the head has not yet run in full.
+
+Each open item stands in `signoff/pending` with its figure from run 12. The
+table gives run 12's figures where its sign-off run has given them, and run
+10's otherwise; the layout picture is run 12's block after the ECO.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Block period, input always valid | at most 640 cycles | 567 cycles | sign-off `bench`, run 07, 882b57d |
-| Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | sign-off `bench`, run 07, 882b57d |
-| Output against the model | bit for bit | all 11 bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 07, 882b57d |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 07, 882b57d |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 07, 882b57d |
-| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | **-1.914 ns** in `func`, 194 endpoints (-2.543 ns, 90 endpoints after the ECO); met in `shift` and `capture` | sign-off `slack`, run 07, 882b57d; run 09 |
-| Hold, fast corner, 50 ps uncertainty | slack at least 0 | **-0.019 ns**, 13 endpoints on scan paths (met after the ECO) | sign-off `slack`, run 07, 882b57d; run 09 |
-| Slew and capacitance | Liberty limits | **98 slew and 107 capacitance misses** at the slow corner (57 and 84 after the ECO) | sign-off `electrical`, run 07, 882b57d; run 09 |
-| Hold at the macro inputs (DR8) | slack at least 0 | +0.006 ns fast, +0.043 ns slow, 209 hold buffers | `make review-report`, run 07, 882b57d |
-| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +0.418 ns and +2.548 ns | `make review-report`, run 07, 882b57d |
-| Cells as placed | about 31,000 | 43,388 cells, 761,825 um2 without fill, 50.2% of the core with the macros, in the routed block (at the narrowest allowed width, 14 bits) | sign-off `placement`, run 07, 882b57d |
+| Block period, input always valid | at most 640 cycles | 567 cycles | sign-off `bench`, run 12, 4033d2c |
+| Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | sign-off `bench`, run 12, 4033d2c |
+| Output against the model | bit for bit | all 11 bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 12, 4033d2c |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 12, 4033d2c |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 10, 225dcd7 |
+| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 12, 4033d2c |
+| Hold, every corner, 50 ps uncertainty | slack at least 0 | met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 12, 4033d2c |
+| Recovery and removal | slack at least 0 | **-0.023 ns** removal in `capture` at the fast corner, `rst_n` to the reset synchroniser, 2 endpoints | sign-off `slack`, run 12, 4033d2c |
+| Slew and capacitance | Liberty limits | **3 slew and 44 capacitance pins over** at the slow corner, 21 and 5 capacitance pins at the typical and fast corners (run 10: 97 slew, 117 capacitance) | sign-off `electrical`, run 12, 4033d2c |
+| Hold at the macro inputs (DR8) | slack at least 0 | +0.004 ns fast, +0.061 ns slow, 692 hold buffers | `make review-report`, run 12, 4033d2c |
+| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.350 ns and +2.084 ns | `make review-report`, run 12, 4033d2c |
+| Cells as placed | about 31,000 | 43,451 cells, 764,817 um2 without fill, in the routed block after the ECO (at the narrowest allowed width, 14 bits) | own count on run 12's database, 4033d2c |
 | Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.89% | frozen at 10e0667 |
-| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.04% (77 of 177,200 gcell layers, all on Metal4) | `make congestion-check`, run 07, 882b57d |
-| Static IR drop | at most 3% per rail | 0.145% on VDD, 0.146% on VSS, fed over the TopMetal1 pins | sign-off `ir`, run 07, 882b57d |
-| DRC, LVS, antennas, routing | clean | clean (the kit's DRC decks took 2 h) | sign-off `drc`, `lvs`, `antenna`, `routing`, run 07, 882b57d |
-| Power at 140 MHz on the workload | none set | 114.0 mW | sign-off `power`, run 07, 882b57d |
-| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make scan-check`, run 07, 882b57d |
-| No shape on TopMetal2 | none | no shape | `make topmetal2-check`, run 07, 882b57d |
-| No control output unknown after reset (Icarus) | none | none in 205 samples | `make reset-check`, run 07, 882b57d |
-| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL**: 27 checks pass, `slack` and `electrical` fail (listed in `signoff/pending` since) | run 07, 882b57d |
+| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.03% | `make congestion-check`, run 12, 621ddb0 |
+| Static IR drop | at most 3% per rail | 0.144% on VDD, 0.116% on VSS, fed over the TopMetal1 pins | sign-off `ir`, run 10, 225dcd7 |
+| DRC, LVS, antennas, routing | clean | clean in run 10 (the kit's DRC decks took 7,584 s); antennas and routing clean in run 12 | sign-off `drc`, `lvs`, `antenna`, `routing`, runs 10 and 12 |
+| Power at 140 MHz on the workload | none set | 114.0 mW | sign-off `power`, run 10, 225dcd7 |
+| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make scan-check`, run 12, 4033d2c |
+| No shape on TopMetal2 | none | no shape | `make topmetal2-check`, run 12, 4033d2c |
+| No control output unknown after reset (Icarus) | none | none | `make reset-check`, run 12, 4033d2c |
+| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL** in run 10 (`electrical` fails, `slack` open); run 12's sign-off run: see its record | runs 10 and 12 |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
@@ -86,16 +94,14 @@ off.
 | `make vectors` | Writes the bench vectors in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
 | `make layout` | Placement, clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Timing ECO on the routed database, written as the flow variant `eco` with its own report and GDS |
-| `make signoff` | The whole flow, then `signoff run --record` and the own checks (`make checks`) |
+| `make eco` | Timing ECO on the routed database in two rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1` and `eco` with their own report and GDS |
+| `make signoff` | The whole flow and the ECO, then `signoff run --record` on the ECO's layout and the own checks (`make checks`) |
 | `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, and the floorplan check on the routed database |
 | `make review-report`, `make layout-image` | Slack of the review findings DR7 and DR8, and the small picture of the final layout |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist, SPEF, SDC and the north pin order |
 
 `build/` holds everything that is built. Runs use 8 threads and repeat
-exactly at that count. `signoff run signoff/fdps.toml -D variant=eco` judges
-the ECO's layout instead of the flow's, and `-D flow=DIR` a flow folder
-elsewhere.
-
-`make signoff` does not include the ECO yet: the ECO of run 09 left the worst
-setup path worse than it found it (runs/09_timing_eco.rst).
+exactly at that count. The final layout is the ECO's
+(`build/flow/results/ihp-sg13g2/fdps/eco`); `signoff run signoff/fdps.toml
+-D variant=base` judges the layout before the ECO, and `-D flow=DIR` a flow
+folder elsewhere.
