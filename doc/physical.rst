@@ -390,10 +390,15 @@ from met to -0.59 ns (run 08).
 The timing ECO closes what remains after detailed routing. Each round reads
 the sign-off command's extraction of the layout before it (``signoff run
 --only parasitics``), gives the nets that it makes placement estimates,
-repairs slew, capacitance and fanout, then setup with a margin of 0.05 ns and
-hold with 0.03 ns, legalises, routes the nets whose pins changed and repairs
+repairs slew, capacitance and fanout with margins of 30%, then setup with a
+margin of 0.05 ns and hold with 0.03 ns, at the slow, typical and fast
+corners, legalises, routes the nets whose pins changed and repairs
 antennas. The second round repairs on the extraction of the first, since the
-first round's new nets were only estimated.
+first round's new nets were only estimated. The margins stand in for the
+estimate that a touched net falls back to, and the typical corner is there
+because the SRAM output pins' capacitance limit binds at it (runs 12 and 13).
+The ECO does not repair in capture mode, where ``rst_n`` has a hold-side
+check of its own (run 12).
 
 Checks
 ------

@@ -54,8 +54,12 @@ layout: place
 # base, then eco from eco1) whose report and GDS stages then run as in the base flow. Each round reads the
 # sign-off command's own extraction of the layout before it, one file a corner. On run 07 one round took
 # setup from -1.914 ns (194 endpoints) to -0.733 ns (13), since the nets that it makes are only estimated.
+# The rounds repair at all three corners, since the SRAM pins' capacitance limit binds at the typical and fast
+# ones, and with margins of 30% on slew and capacitance, since a net that repair_design touches is judged on
+# an estimate: on run 12 a second round without them left 3 slew and 44 capacitance pins over at the slow
+# corner, one with them none and 3 (run 13).
 ECO_PARASITICS = $(CURDIR)/build/signoff/eco-input
-ECO_SPEFS = "slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef"
+ECO_SPEFS = "slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef"
 
 # $(1): the variant to repair, $(2): the variant to write
 define eco_round
@@ -65,8 +69,8 @@ define eco_round
 	cp $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(1)/6_final.odb $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(2)/6_0_eco.odb
 	cp $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(1)/6_final.sdc $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(2)/6_0_eco.sdc
 	cp $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(1)/6_final.sdc $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(2)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=$(2) MATCH_CELL_FOOTPRINT=0 SETUP_SLACK_MARGIN=0.05 \
-	  ECO_SPEF_DIR=$(ECO_PARASITICS)/$(2)/parasitics ECO_SPEFS=$(ECO_SPEFS) \
+	$(ORFS) FLOW_VARIANT=$(2) MATCH_CELL_FOOTPRINT=0 SETUP_SLACK_MARGIN=0.05 CAP_MARGIN=30 SLEW_MARGIN=30 \
+	  CORNERS="slow fast typ" ECO_SPEF_DIR=$(ECO_PARASITICS)/$(2)/parasitics ECO_SPEFS=$(ECO_SPEFS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
 endef

@@ -140,3 +140,13 @@ without fill.
      - 0 (router)
      - 764,817
      - ``12_matched_estimates_eco.rst``
+   * - 13
+     - 4033d2c
+     - second ECO round of run 12 again, with margins and the typical corner; partial sign-off
+     - met (sign-off)
+     - 0 (sign-off)
+     - met (sign-off); removal -0.022 in capture
+     - 0
+     - 0 (router)
+     - not read
+     - ``13_eco_margins.rst``

@@ -26,10 +26,15 @@ specification. The block is **not signed off**.
   signed off the ECO's layout: setup and hold are met in every mode at every
   corner. A removal check in capture mode (-0.023 ns) and 3 slew and 44
   capacitance pins remain (runs/12_matched_estimates_eco.rst). Run 12 ran in
-  the working tree at 4 threads, not as `make signoff` from a clean checkout;
-  `make signoff` at the head has not yet run in full.
+  the working tree at 4 threads, not as `make signoff` from a clean checkout.
+* Run 13 repeated run 12's second ECO round with margins of 30% on slew and
+  capacitance and the typical corner added: no slew pin and 3 capacitance
+  pins over at the slow corner, 1 at the typical, setup and hold still met
+  (runs/13_eco_margins.rst). `make eco` now gives both rounds these
+  settings. `make signoff` at the head has not yet run in full.
 
-Each open item stands in `signoff/pending` with its figure from run 12. The
+Each open item stands in `signoff/pending` with its figure from run 12, the
+last run of the whole flow. The
 table gives run 12's figures where its sign-off run has given them, and run
 10's otherwise; the layout picture is run 12's block after the ECO.
 
@@ -43,7 +48,7 @@ table gives run 12's figures where its sign-off run has given them, and run
 | Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 12, 4033d2c |
 | Hold, every corner, 50 ps uncertainty | slack at least 0 | met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 12, 4033d2c |
 | Recovery and removal | slack at least 0 | **-0.023 ns** removal in `capture` at the fast corner, `rst_n` to the reset synchroniser, 2 endpoints | sign-off `slack`, run 12, 4033d2c |
-| Slew and capacitance | Liberty limits | **3 slew and 44 capacitance pins over** at the slow corner, 21 and 5 capacitance pins at the typical and fast corners (run 10: 97 slew, 117 capacitance) | sign-off `electrical`, run 12, 4033d2c |
+| Slew and capacitance | Liberty limits | **3 slew and 44 capacitance pins over** at the slow corner, 21 and 5 capacitance pins at the typical and fast corners (run 10: 97 slew, 117 capacitance; run 13's ECO round: 0 slew, 3 capacitance at the slow corner) | sign-off `electrical`, runs 12 and 13, 4033d2c |
 | Hold at the macro inputs (DR8) | slack at least 0 | +0.004 ns fast, +0.061 ns slow, 692 hold buffers | `make review-report`, run 12, 4033d2c |
 | SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.350 ns and +2.084 ns | `make review-report`, run 12, 4033d2c |
 | Cells as placed | about 31,000 | 43,451 cells, 764,817 um2 without fill, in the routed block after the ECO (at the narrowest allowed width, 14 bits) | own count on run 12's database, 4033d2c |
