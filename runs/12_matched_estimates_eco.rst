@@ -121,8 +121,20 @@ needs; they were removed, and the removal miss was listed, after this run.
   load; the likely cause is that a touched net falls back to a placement
   estimate. The run 13 trial takes it on with repair margins.
 
-The rest of the run (DRC, LVS, IR drop and the others) is listed in the
-README as it lands.
+The whole run took 2 hours 10 minutes (DRC 7,769 s) and ended:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 981 s
+   PASS  drc          3 of 3 items passed, 7769 s
+   SIGNOFF FAIL fdps (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``): worst setup slack +0.119 ns (func,
+slow), worst hold slack +0.031 ns at the fast corner in ``func`` and
+``shift``, power 113.5 mW, static IR drop 0.192% on VDD and 0.137% on VSS,
+43,451 placed cells (764,817 um2, 50.3% with the macros), wire length
+3,795,249 um, bench, coverage (99.724% and 99.187%) and mutants (30 of 30,
+18 of 20) as in run 10.
 
 Review findings on this layout
 ------------------------------

@@ -133,11 +133,11 @@ without fill.
    * - 12
      - 621ddb0, 4033d2c
      - GDS, two ECO rounds, sign-off (working tree, 4 threads)
-     - met (sign-off)
+     - +0.119 (sign-off)
      - 0 (sign-off)
-     - met (sign-off); removal -0.023 in capture
+     - +0.031 (sign-off, fast); removal -0.023 in capture
      - 0
-     - 0 (router)
+     - 0 (sign-off DRC)
      - 764,817
      - ``12_matched_estimates_eco.rst``
    * - 13

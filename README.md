@@ -35,8 +35,8 @@ specification. The block is **not signed off**.
 
 Each open item stands in `signoff/pending` with its figure from run 12, the
 last run of the whole flow. The
-table gives run 12's figures where its sign-off run has given them, and run
-10's otherwise; the layout picture is run 12's block after the ECO.
+table gives run 12's figures; the layout picture is run 12's block after the
+ECO.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -44,23 +44,23 @@ table gives run 12's figures where its sign-off run has given them, and run
 | Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | sign-off `bench`, run 12, 4033d2c |
 | Output against the model | bit for bit | all 11 bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 12, 4033d2c |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 12, 4033d2c |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 10, 225dcd7 |
-| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 12, 4033d2c |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 12, 4033d2c |
+| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.119 ns, met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 12, 4033d2c |
 | Hold, every corner, 50 ps uncertainty | slack at least 0 | met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 12, 4033d2c |
 | Recovery and removal | slack at least 0 | **-0.023 ns** removal in `capture` at the fast corner, `rst_n` to the reset synchroniser, 2 endpoints | sign-off `slack`, run 12, 4033d2c |
 | Slew and capacitance | Liberty limits | **3 slew and 44 capacitance pins over** at the slow corner, 21 and 5 capacitance pins at the typical and fast corners (run 10: 97 slew, 117 capacitance; run 13's ECO round: 0 slew, 3 capacitance at the slow corner) | sign-off `electrical`, runs 12 and 13, 4033d2c |
 | Hold at the macro inputs (DR8) | slack at least 0 | +0.004 ns fast, +0.061 ns slow, 692 hold buffers | `make review-report`, run 12, 4033d2c |
 | SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.350 ns and +2.084 ns | `make review-report`, run 12, 4033d2c |
-| Cells as placed | about 31,000 | 43,451 cells, 764,817 um2 without fill, in the routed block after the ECO (at the narrowest allowed width, 14 bits) | own count on run 12's database, 4033d2c |
+| Cells as placed | about 31,000 | 43,451 cells, 764,817 um2 without fill, 50.3% of the core with the macros, in the routed block after the ECO (at the narrowest allowed width, 14 bits) | sign-off `placement`, run 12, 4033d2c |
 | Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.89% | frozen at 10e0667 |
 | Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.03% | `make congestion-check`, run 12, 621ddb0 |
-| Static IR drop | at most 3% per rail | 0.144% on VDD, 0.116% on VSS, fed over the TopMetal1 pins | sign-off `ir`, run 10, 225dcd7 |
-| DRC, LVS, antennas, routing | clean | clean in run 10 (the kit's DRC decks took 7,584 s); antennas and routing clean in run 12 | sign-off `drc`, `lvs`, `antenna`, `routing`, runs 10 and 12 |
-| Power at 140 MHz on the workload | none set | 114.0 mW | sign-off `power`, run 10, 225dcd7 |
+| Static IR drop | at most 3% per rail | 0.192% on VDD, 0.137% on VSS, fed over the TopMetal1 pins | sign-off `ir`, run 12, 4033d2c |
+| DRC, LVS, antennas, routing | clean | clean (the kit's DRC decks took 7,769 s) | sign-off `drc`, `lvs`, `antenna`, `routing`, run 12, 4033d2c |
+| Power at 140 MHz on the workload | none set | 113.5 mW | sign-off `power`, run 12, 4033d2c |
 | Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make scan-check`, run 12, 4033d2c |
 | No shape on TopMetal2 | none | no shape | `make topmetal2-check`, run 12, 4033d2c |
 | No control output unknown after reset (Icarus) | none | none | `make reset-check`, run 12, 4033d2c |
-| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL** in run 10 (`electrical` fails, `slack` open); run 12's sign-off run: see its record | runs 10 and 12 |
+| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL** in run 12: 27 checks pass; `slack` fails on the capture-mode removal miss (listed in `signoff/pending` since) and `electrical` is open. Run 10: SIGNOFF FAIL, `electrical` fails, `slack` open | runs 12 and 10 |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
