@@ -150,3 +150,13 @@ without fill.
      - 0 (router)
      - not read
      - ``13_eco_margins.rst``
+   * - 14
+     - ba252d0
+     - make eco on run 12's routed block, partial sign-off
+     - +0.372 (sign-off)
+     - 0 (sign-off)
+     - +0.021 (sign-off, fast); removal -0.024 in capture
+     - 0
+     - 0 (router)
+     - not read
+     - ``14_eco_at_head.rst``

@@ -31,7 +31,12 @@ specification. The block is **not signed off**.
   capacitance and the typical corner added: no slew pin and 3 capacitance
   pins over at the slow corner, 1 at the typical, setup and hold still met
   (runs/13_eco_margins.rst). `make eco` now gives both rounds these
-  settings. `make signoff` at the head has not yet run in full.
+  settings.
+* Run 14 is `make eco` at ba252d0 on run 12's routed block: setup +0.372 ns,
+  hold met, no slew pin over, one capacitance pin over (an SRAM output, 70.4
+  fF against 64), and the same removal miss; DRC and the other checks were
+  not run on it (runs/14_eco_at_head.rst). `make signoff` at the head has not
+  yet run in full.
 
 Each open item stands in `signoff/pending` with its figure from run 12, the
 last run of the whole flow. The
