@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. They worked concrete
 cases through it and reported only faults that they could show. A second
-reading of the plan added three more cases (R1 to R3). The table keeps every
+reading of the plan added three more cases (R1 to R3), and a reading of the
+routed layout seven more (C1 to C7). The table keeps every
 fault that held, its fix, and the test or run that covers it. Whether each
 test or run has passed on the current design is kept in the README's status
 table and in runs/.
@@ -118,6 +119,62 @@ table and in runs/.
        one edge after BIST_EN. BIST_EN falls two edges after the last command.
      - Assertion of the datasheet rule at every macro. Bench run ``bist`` with
        commands at the first and last edges of ``bist_en``.
+
+   * - C1
+     - The clock pin stood on the south edge, against the requirements' west
+       edge, and the floorplan check had been changed to expect it there. The
+       chip's top level would bring the clock to the west edge and find no pin.
+     - high
+     - ``clk_core`` on the west edge at the middle of the gap between bank
+       pairs 0 and 1, with a corridor of six rows through that gap for the
+       tree's trunk. The floorplan check expects the west edge again.
+     - Floorplan check (``make floorplan-check`` in CI, and on the routed
+       layout in ``make checks``), seen to fail on run 11's layout with the
+       pin on the south edge. Clock insertion delay, spread and port
+       registers against the mean in ``make review-report``.
+   * - C2
+     - The release of ``rst_n`` missed removal at the reset synchroniser in
+       capture mode at the fast corner (-0.024 ns in run 14), because the flow
+       and the ECO repaired hold with the function constraints only, which
+       release ``rst_n`` for hold.
+     - medium
+     - The flow's constraints add capture mode's removal check at the
+       synchroniser to the function constraints, so placement, the clock
+       tree, global routing and the ECO repair it. The function exception
+       and its reason stay in the sign-off constraints.
+     - Sign-off ``slack`` in capture mode at the fast corner.
+   * - C3
+     - An ``A_DOUT`` net of bank 0 set 1 loaded its pin with 70.4 fF against
+       the SRAM's limit of 64 fF after the ECO (run 14), since placement left
+       read-data registers away from their pins.
+     - medium
+     - Every read-data register is placed under its pin in the two rows next
+       to the macro before global placement.
+     - Sign-off ``electrical``. Longest ``DOUT`` net of each macro in
+       ``make review-report``.
+   * - C4
+     - ``signoff/pending`` held rows under which nothing failed any longer.
+     - low
+     - Each row is rewritten from the last whole run.
+     - The whole sign-off run, which fails a pending row under which nothing
+       fails.
+   * - C5
+     - The planned size of about 31,000 cells is far below what the layout
+       holds at the narrowest allowed width.
+     - low
+     - The specification gives a measured breakdown of the routed block.
+     - ``make size-report``.
+   * - C6
+     - The outline was frozen with the RTL but no limit held it.
+     - low
+     - The locked limits cap the die area at 3,129,732 um\ :sup:`2`.
+     - Sign-off ``lock`` and the die-area figure.
+   * - C7
+     - Thin margins: function hold at the fast corner +0.021 ns and hold at the
+       macro inputs +0.004 ns with 692 hold buffers (run 14 and run 12).
+     - low
+     - Watched, not changed. Paths are read before buffers are added.
+     - Sign-off ``slack`` and ``make review-report`` (DR8).
 
 The suspicions that did not hold up were bank conflicts, the digit order of
 the transforms, packets that straddle a swap, deadlock between loader, engine

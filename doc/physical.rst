@@ -8,7 +8,8 @@ the set 1 macro of the same bank faces up, so that both macros have their pins
 on one shared channel. The channel holds the registers at the macro pins and
 the set multiplexers, and the central band holds the engine, the crossbars,
 the stream units and the BIST registers. Both streams enter on the north edge
-above the central band, and BIST, scan and reset enter on the south edge.
+above the central band, BIST, scan and reset enter on the south edge, and the
+clock enters on the west edge between the west bank pairs.
 
 .. code-block:: text
 
@@ -18,12 +19,14 @@ above the central band, and BIST, scan and reset enter on the south edge.
    |   channel 180 um  |                              |   channel       |
    | bank 0 set 1  MX  |       central band           | bank 2 set 1 MX |
    | no cells          |  input, output, sequencer    | no cells        |
-   |                   |  engine, twiddle, crossbars  |                 |
+   > clock corridor    |  engine, twiddle, crossbars  |                 |
+   | no cells          |                              |                 |
    | bank 1 set 0  R0  |  BIST registers              | bank 3 set 0 R0 |
    |   channel 180 um  |                              |   channel       |
    | bank 1 set 1  MX  |                              | bank 3 set 1 MX |
    +------------------------------------------------------------------+
-   south: rst_n, test_mode, scan_en, scan_in, scan_out, bist_* and clk_core pins
+   south: rst_n, test_mode, scan_en, scan_in, scan_out and bist_* pins
+   west: clk_core pin at the corridor (>)
 
 Outline
 -------
@@ -121,7 +124,8 @@ bank or the bank pair, and the set from the element named after the set.
      - as banks 0 and 1
 
 A pair is 2 x 136.97 + 180 = 454 um tall, so each column leaves a gap of
-1375.92 - 2 x 454 = 468 um between its pairs. The clock pin enters there.
+1375.92 - 2 x 454 = 468 um between its pairs. The clock pin enters at the
+middle of the west column's gap.
 
 Each channel holds the registers at both macros' 64 DOUT pins, the input
 registers of both macros and the set multiplexers, and takes the hold
@@ -144,6 +148,23 @@ global route, 64 pins broke their slew limit, four ``A_DOUT`` pins their
 capacitance limit, and an SRAM read register missed setup. Without that
 space, 1.62 mm\ :sup:`2` of the core remains for 0.68 mm\ :sup:`2` of cells.
 
+The west space keeps a corridor of six rows (22.68 um) at the clock pin's
+height for the clock tree's trunk, which runs about 700 um from the west edge
+to the central band. The corridor is blocked like the rest of the space
+during placement, because global placement leaves a few cells inside the
+blocked space and the legaliser would move them into the nearest free rows.
+``flow/clock_corridor.tcl`` opens it to the tree builder and closes it again
+once the tree is built. The tree's buffers in it are then fixed, and any other
+cell is moved to the band before the repairs that follow.
+
+Each macro's 64 read-data registers are placed by ``flow/read_registers.tcl``
+before global placement, in the two rows next to the macro's pin edge, each
+under its ``A_DOUT`` or ``B_DOUT`` pin, alternating between the rows. They are
+held in place through global placement and then released to the legaliser.
+Without this, placement left some registers up to 100 um from their pins,
+and in run 14 one ``A_DOUT`` net still loaded its pin with 70.4 fF against the
+SRAM's limit of 64 fF.
+
 Pins
 ----
 
@@ -164,9 +185,13 @@ Pins
      - 67 pins, about 6.4 um apart
    * - South, central band
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
-       ``bist_*``, ``clk_core``
+       ``bist_*``
      - Metal4
-     - 238 pins, about 3.4 um apart
+     - 237 pins, about 3.4 um apart
+   * - West, middle of the gap between bank pairs 0 and 1
+     - ``clk_core``
+     - Metal3
+     - one pin
 
 The central band runs from the west column plus its keep-out to the east
 column less its keep-out. Pins stay inside it because the macros block
@@ -178,12 +203,13 @@ Floorplan, North pin order). The floorplan writes the pin positions to
 
 The south pins follow the order of the table above, then ``bist_en``,
 ``bist_sel``, the port A commands (``addr``, ``din``, ``bm``, ``men``, ``wen``,
-``ren``), ``clk_core``, the port B commands, ``bist_dout_a`` and ``bist_dout_b``.
-The clock pin thus lies 57 um west of the band's middle. The plan had it on
-the west edge between the pairs, but that space holds no cells, and the
-tree's root buffers could not be placed near it (DPL-0036 on a delay buffer
-of the root in the first run with the blockage). The blockage and the pin's
-move depart from the plan and have not had a review of their own.
+``ren``), the port B commands, ``bist_dout_a`` and ``bist_dout_b``.
+
+Up to run 14 the clock pin stood on the south edge, 57 um west of the band's
+middle, because the blocked space left the tree's root buffers no rows near a
+west pin (DPL-0036 in the first run with the blockage). The corridor gives
+them rows and puts the pin back on the west edge, where the requirements
+place it.
 
 Power grid
 ----------

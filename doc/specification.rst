@@ -303,10 +303,71 @@ bank pairs a column. In each pair the set 0 macro faces down (R0) and the set 1
 macro faces up (MX) across a channel of 180 um that holds both macros' pin
 registers and the set multiplexers. The engine, crossbars, stream units and
 BIST registers sit in the central band, and the space between the two pairs
-of a column holds no cells. The streams enter on the north edge
-(input west, output east, bits ascending west to east), and BIST, scan, reset
-and the clock on the south edge. The physical design
-document gives the sizes, the pin order and the power grid.
+of a column holds no cells except the clock tree's trunk, in a corridor of six
+rows through the west space. The streams enter on the north edge
+(input west, output east, bits ascending west to east), BIST, scan and reset
+on the south edge, and the clock on the west edge (Metal3, at the corridor).
+The physical design document gives the sizes, the pin order and the power
+grid.
+
+Size
+~~~~
+
+The requirements estimate the block at about 31,000 standard cells, and that
+figure stays the estimate. The planned size is the one measured on run 14's
+routed block (the timing ECO's layout, ``make size-report``) at the narrowest
+allowed sample width of 14 bits. It holds 43,637 standard cells with
+768,148 um\ :sup:`2` and the eight SRAMs. Cells are counted as sign-off's
+placement check counts them, without fill, decap, tap cells and macros (the
+kit needs no tap cells).
+
+Synthesis gives 42,957 cells. The floorplan removes their 8,977 buffers and
+delay cells and replaces their two tie cells, and all 33,978 cells of logic
+are still in the layout. The flow adds about 9,700 cells, most of them repair
+and clock tree buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+     - Area (um\ :sup:`2`)
+   * - Synthesised flops
+     - 5,669
+     - 360,334
+   * - Synthesised clock gates
+     - 3
+     - 93
+   * - Other synthesised logic
+     - 28,306
+     - 261,577
+   * - Timing and fanout repair buffers
+     - 4,872
+     - 43,678
+   * - Port and scan port buffers
+     - 356
+     - 2,613
+   * - Hold buffers
+     - 606
+     - 9,896
+   * - Tie cells
+     - 1,206
+     - 8,753
+   * - Clock tree buffers
+     - 1,987
+     - 74,490
+   * - Antenna diodes
+     - 312
+     - 1,698
+   * - Added by the timing ECO (98 hold buffers, 172 repair buffers, 50 diodes)
+     - 320
+     - 5,017
+   * - Standard cells
+     - 43,637
+     - 768,148
+   * - SRAMs
+     - 8
+     - 770,133
 
 North pin order
 ~~~~~~~~~~~~~~~

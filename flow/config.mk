@@ -12,7 +12,8 @@ export NUM_CORES = 8
 # SOURCES
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/fdps_pkg.sv $(filter-out %/fdps_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
-export SDC_FILE = $(PROJECT_DIR)/constraints/fdps_func.sdc
+# The flow repairs with the function's constraints and the capture mode's removal check at the reset synchroniser
+export SDC_FILE = $(FLOW_DIR)/fdps_flow.sdc
 export FDPS_SDC = $(SDC_FILE)
 
 # LIBRARIES AND CORNERS
@@ -59,7 +60,7 @@ export SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_
 export SCAN_SYNC_PATTERN = *reset_sync*
 export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -67,6 +68,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 export MACRO_CHANNEL = 180
 export MACRO_HALO = 7.56
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/read_registers.tcl
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -90,7 +92,7 @@ export TNS_END_PERCENT = 100
 # The kit's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_wires.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

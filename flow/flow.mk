@@ -31,7 +31,7 @@ place-report: place
 
 # BACK END
 # Each stage starts from the database that the stage before it saved.
-.PHONY: cts grt route finish layout eco layout-image review-report
+.PHONY: cts grt route finish layout eco layout-image review-report size-report
 
 cts:
 	$(ORFS) do-cts
@@ -83,9 +83,22 @@ eco:
 layout-image:
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image_final.tcl RUN_LOG_NAME_STEM=6_image
 
-# Slack of the review findings DR7 and DR8 on the final layout
+# Slack of the review findings DR7 and DR8, clock arrivals and the SRAM pin nets on the final layout, in one
+# session a corner. REVIEW_SPEF_DIR names sign-off's extraction (its parasitics folder, one file a corner);
+# left empty, the flow's own 6_final.spef serves both corners. flow/set_rc.tcl names both corners, so these
+# sessions go without it and every net takes its parasitics from the file read.
+REVIEW_SPEF_DIR ?=
+REVIEW_ARGS = FLOW_VARIANT=$(FINAL_VARIANT) LAYER_PARASITICS_FILE= REVIEW_SPEF_DIR=$(abspath $(REVIEW_SPEF_DIR)) \
+  REVIEW_SPEFS=$(ECO_SPEFS) RUN_SCRIPT=$(CURDIR)/flow/report_review.tcl
+
 review-report:
-	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/report_review.tcl RUN_LOG_NAME_STEM=6_review
+	$(ORFS) $(REVIEW_ARGS) CORNERS=slow RUN_LOG_NAME_STEM=6_review_slow run
+	$(ORFS) $(REVIEW_ARGS) CORNERS=fast RUN_LOG_NAME_STEM=6_review_fast run
+
+# Cells of the final layout by origin
+size-report:
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) BASE_RESULTS=$(FLOW_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/report_size.tcl \
+	  RUN_LOG_NAME_STEM=6_size
 
 # HAND-OFF VIEWS
 VIEWS_DIR = $(CURDIR)/build/views

@@ -50,17 +50,20 @@ set north [place_row $input_stream north $band_west $band_middle]
 lappend north {*}[place_row $output_stream north $band_middle $band_east]
 
 # SOUTH EDGE
-# The clock enters near the middle of the band. The space between the west bank pairs holds no cells, so a
-# clock pin on the west edge would leave the tree's root buffers nowhere to stand.
 set south_ports {
   rst_n test_mode scan_en scan_in scan_out
   bist_en bist_sel
   bist_a_addr bist_a_din bist_a_bm bist_a_men bist_a_wen bist_a_ren
-  clk_core
   bist_b_addr bist_b_din bist_b_bm bist_b_men bist_b_wen bist_b_ren
   bist_dout_a bist_dout_b
 }
 set south [place_row $south_ports south $band_west $band_east]
+
+# WEST EDGE
+# The clock enters at mid-height, where the row corridor between the west bank pairs holds the tree's trunk.
+set clock_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+place_pin -pin_name clk_core -layer Metal3 -location [list [expr {[$die xMin] / double($dbu)}] $clock_y] \
+  -pin_size {1.0 0.2} -force_to_die_boundary
 
 # PIN ORDER FOR THE NORTH NEIGHBOUR
 set out [open $::env(RESULTS_DIR)/fdps_north_pins.csv w]

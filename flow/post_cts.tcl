@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/free_test_pins.tcl
 
 source $::env(FLOW_DIR)/early_macro_clock.tcl
 source $::env(FLOW_DIR)/reset_tree.tcl
+source $::env(FLOW_DIR)/clock_corridor.tcl
+close_corridor
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -14,6 +14,7 @@ PROJECT = Path(__file__).resolve().parent.parent
 UTILIZATION_TOLERANCE = 1.0  # percentage points around the target
 RATIO_TOLERANCE = 0.005
 CHANNEL_TOLERANCE = 0.1
+CORRIDOR_ROWS = 6
 
 NORTH_ORDER = (
     [f"s_axis_tdata[{bit}]" for bit in range(48)]
@@ -21,8 +22,9 @@ NORTH_ORDER = (
     + [f"m_axis_tdata[{bit}]" for bit in range(64)]
     + ["m_axis_tlast", "m_axis_tvalid", "m_axis_tready"]
 )
-SOUTH_PORTS = ["test_mode", "scan_en", "scan_in", "scan_out", "rst_n", "clk_core"]
-EDGE_LAYERS = {"north": "Metal4", "south": "Metal4"}
+SOUTH_PORTS = ["test_mode", "scan_en", "scan_in", "scan_out", "rst_n"]
+WEST_PORTS = ["clk_core"]
+EDGE_LAYERS = {"north": "Metal4", "south": "Metal4", "west": "Metal3"}
 
 failures = []
 
@@ -110,14 +112,50 @@ def check_outline(block, ratio):
     check(abs(actual / ratio - 1.0) <= RATIO_TOLERANCE, f"die ratio {actual:.4f} (target {ratio}, long side north)")
 
 
-def check_between_pairs(block, upper, lower):
+def is_clock_cell(inst):
+    """Fill, or a cell whose every connected signal pin is on a clock net."""
+    if inst.getMaster().getName().startswith("sg13g2_fill"):
+        return True
+    nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.getNet() and not iterm.getSigType() in ("POWER", "GROUND")]
+    return bool(nets) and all(net.getSigType() == "CLOCK" for net in nets)
+
+
+def check_between_pairs(block, upper, lower, corridor):
+    dbu = block.getDbUnitsPerMicron()
     area = (upper.xMin(), lower.yMax(), upper.xMax(), upper.yMin())
-    blocked = any(not blockage.isSoft() and covers(blockage.getBBox(), area) for blockage in block.getBlockages())
-    cells = [inst for inst in block.getInsts()
-             if not inst.getMaster().isBlock() and inst.isPlaced() and overlaps(inst.getBBox(), area)]
-    check(blocked and not cells,
-          f"no cells between the pairs at x = {area[0] / block.getDbUnitsPerMicron():.2f} um "
-          f"({'blocked' if blocked else 'no blockage'}, {len(cells)} cells inside)")
+    spans = [area]
+    if corridor:
+        spans = [(area[0], area[1], area[2], corridor[1]), (area[0], corridor[3], area[2], area[3])]
+        closed = any(covers(blockage.getBBox(), corridor) for blockage in block.getBlockages())
+        inside = [inst for inst in block.getInsts()
+                  if not inst.getMaster().isBlock() and inst.isPlaced() and overlaps(inst.getBBox(), corridor)]
+        others = [inst.getName() for inst in inside if not is_clock_cell(inst)]
+        check(closed and not others,
+              f"clock corridor {corridor[1] / dbu:.2f} to {corridor[3] / dbu:.2f} um at x = {area[0] / dbu:.2f} um "
+              f"({'blocked' if closed else 'no blockage'}, {len(inside) - len(others)} clock and fill cells, "
+              f"{len(others)} other cells{': ' + ', '.join(others[:3]) if others else ''})")
+    for span in spans:
+        blocked = any(not blockage.isSoft() and covers(blockage.getBBox(), span) for blockage in block.getBlockages())
+        cells = [inst for inst in block.getInsts()
+                 if not inst.getMaster().isBlock() and inst.isPlaced() and overlaps(inst.getBBox(), span)]
+        check(blocked and not cells,
+              f"no cells between the pairs at x = {span[0] / dbu:.2f} um, y = {span[1] / dbu:.2f} to {span[3] / dbu:.2f} um "
+              f"({'blocked' if blocked else 'no blockage'}, {len(cells)} cells inside)")
+
+
+def clock_corridor(block, upper, lower):
+    """The rows between a west pair and the one below it that the clock pin faces, six rows high."""
+    clock = block.findBTerm("clk_core")
+    if not clock or not clock.getBPins():
+        return None
+    box = clock.getBPins()[0].getBBox()
+    if pin_side(block, box) != "west" or not lower.yMax() < box.yMin() < upper.yMin():
+        return None
+    middle = (box.yMin() + box.yMax()) // 2
+    height = block.getRows()[0].getSite().getHeight()
+    core = block.getCoreArea()
+    bottom = core.yMin() + round((middle - core.yMin()) / height - CORRIDOR_ROWS // 2) * height
+    return (upper.xMin(), bottom, upper.xMax(), bottom + CORRIDOR_ROWS * height)
 
 
 def check_macros(block, settings):
@@ -159,7 +197,11 @@ def check_macros(block, settings):
         if (upper, 1) in macros and (lower, 0) in macros:
             check(macros[upper, 1].getBBox().yMin() > macros[lower, 0].getBBox().yMax(),
                   f"bank pair {upper} above bank pair {lower}")
-            check_between_pairs(block, macros[upper, 1].getBBox(), macros[lower, 0].getBBox())
+            west = upper == 0
+            corridor = clock_corridor(block, macros[upper, 1].getBBox(), macros[lower, 0].getBBox()) if west else None
+            if west:
+                check(corridor is not None, "clock pin on the west edge between the west pairs, with its corridor")
+            check_between_pairs(block, macros[upper, 1].getBBox(), macros[lower, 0].getBBox(), corridor)
 
     for inst in macros.values():
         box = inst.getBBox()
@@ -202,6 +244,8 @@ def check_pins(block):
             wanted = "north"
         elif name.startswith("bist_") or re.sub(r"\[\d+\]$", "", name) in SOUTH_PORTS:
             wanted = "south"
+        elif name in WEST_PORTS:
+            wanted = "west"
         else:
             wanted = "none"
         if side != wanted or layer != EDGE_LAYERS.get(wanted):
