@@ -1,8 +1,8 @@
 # CLOCK CORRIDOR
 # The corridor between the west bank pairs is a hard blockage through placement, so that the legaliser
 # cannot fill it with the logic that global placement leaves in the space around it. The tree builder's
-# legalisation needs it open, and once the tree stands only its buffers stay there, fixed, and the blockage
-# is closed again for the repairs that follow.
+# legalisation needs it open. Once the tree stands, its buffers there are fixed and every other part of the
+# corridor is blocked again for the repairs that follow.
 
 # Blockage over the corridor: the one between the west pairs that the clock pin faces
 proc corridor_blockage {} {
@@ -29,12 +29,13 @@ proc close_corridor {} {
   set block [ord::get_db_block]
   set blockage [corridor_blockage]
   set box [$blockage getBBox]
-  set fixed 0
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] west south east north
+  set tree {}
   set moved 0
   foreach inst [$block getInsts] {
     set inst_box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] || [$inst_box xMax] <= [$box xMin] || [$inst_box xMin] >= [$box xMax]
-        || [$inst_box yMax] <= [$box yMin] || [$inst_box yMin] >= [$box yMax]} {
+    if {[[$inst getMaster] isBlock] || [$inst_box xMax] <= $west || [$inst_box xMin] >= $east
+        || [$inst_box yMax] <= $south || [$inst_box yMin] >= $north} {
       continue
     }
     set clock 1
@@ -44,15 +45,36 @@ proc close_corridor {} {
       }
     }
     if {$clock} {
-      $inst setPlacementStatus FIXED
-      incr fixed
+      $inst setPlacementStatus FIRM
+      lappend tree [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax]]
     } else {
-      $inst setLocation [$box xMax] [$inst_box yMin]
+      $inst setLocation $east [$inst_box yMin]
       incr moved
     }
   }
-  set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
+  # Hard blockages over every row of the corridor, leaving out the tree's cells
   odb::dbBlockage_destroy $blockage
-  odb::dbBlockage_create $block {*}$area
-  utl::info FLW 936 "Clock corridor closed: $fixed tree cells fixed in it, $moved other cells moved to the band."
+  set pieces 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $south || [$row_box yMax] > $north} {
+      continue
+    }
+    set x $west
+    foreach cell [lsort -integer -index 0 [lsearch -all -inline -index 1 $tree [$row_box yMin]]] {
+      lassign $cell cell_west cell_y cell_east
+      if {$cell_west > $x} {
+        odb::dbBlockage_create $block $x [$row_box yMin] $cell_west [$row_box yMax]
+        incr pieces
+      }
+      set x [expr {max($x, $cell_east)}]
+    }
+    if {$x < $east} {
+      odb::dbBlockage_create $block $x [$row_box yMin] $east [$row_box yMax]
+      incr pieces
+    }
+  }
+  utl::info FLW 936 "Clock corridor closed around [llength $tree] tree cells ($pieces blockages),\
+    $moved other cells moved to the band."
 }

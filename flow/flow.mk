@@ -101,13 +101,43 @@ size-report:
 	  RUN_LOG_NAME_STEM=6_size
 
 # HAND-OFF VIEWS
-VIEWS_DIR = $(CURDIR)/build/views
+# The timing views are written on the sign-off command's extraction of the final layout. make signoff leaves it
+# in build/signoff/fdps, with the layout that it read. Where that layout is not the final one, the target
+# extracts the final layout itself.
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_PARASITICS ?= $(CURDIR)/build/signoff/fdps/parasitics
+VIEWS_EXTRACTION ?= $(CURDIR)/build/signoff/views-parasitics
+VIEWS_RUN = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) VIEWS_DIR=$(VIEWS_DIR) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 
-.PHONY: views
+.PHONY: views views-parasitics views-check
 
-views:
-	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEWS_DIR=$(VIEWS_DIR)
-	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEWS_DIR=$(VIEWS_DIR)
-	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/
-	cp $(FINAL_RESULTS)/6_final.sdc $(VIEWS_DIR)/fdps.sdc
+views-parasitics:
+	mkdir -p $(VIEWS_DIR)
+	if cmp -s $(VIEWS_PARASITICS)/../layout/final.odb $(FINAL_RESULTS)/6_final.odb; then \
+	  spefs=$(VIEWS_PARASITICS); \
+	else \
+	  $(SIGNOFF) run signoff/fdps.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(FINAL_VARIANT) \
+	    --out $(VIEWS_EXTRACTION) -j $(NUM_CORES) || exit 1; \
+	  spefs=$(VIEWS_EXTRACTION)/parasitics; \
+	fi; \
+	cp $$spefs/slow_1p08V_125C.spef $(VIEWS_DIR)/fdps_slow.spef && \
+	cp $$spefs/fast_1p32V_m40C.spef $(VIEWS_DIR)/fdps_fast.spef
+
+views: views-parasitics
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEWS_WRITE=liberty VIEWS_MODE=func
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEWS_WRITE=liberty VIEWS_MODE=func
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_func CORNERS="slow fast" VIEWS_WRITE=sdc VIEWS_MODE=func
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_shift CORNERS="slow fast" VIEWS_WRITE=sdc VIEWS_MODE=shift
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_capture CORNERS="slow fast" VIEWS_WRITE=sdc VIEWS_MODE=capture
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/fdps.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/fdps.v
 	cp $(FLOW_RESULTS)/fdps_north_pins.csv $(VIEWS_DIR)/
+	$(MAKE) --no-print-directory views-check
+
+# Read-back of the views: the block as one instance of a top at both corners, the pins of the LEF against the
+# GDS, the north order, and TopMetal2
+VIEWS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+views-check:
+	$(VIEWS_KLAYOUT_PYTHON) scripts/check_views_pins.py $(VIEWS_DIR) doc/specification.rst
+	$(PYTHON) scripts/check_views_timing.py $(VIEWS_DIR) $(FINAL_RESULTS)/6_final.odb $(VIEWS_DIR)/checks

@@ -126,13 +126,20 @@ def check_between_pairs(block, upper, lower, corridor):
     spans = [area]
     if corridor:
         spans = [(area[0], area[1], area[2], corridor[1]), (area[0], corridor[3], area[2], area[3])]
-        closed = any(covers(blockage.getBBox(), corridor) for blockage in block.getBlockages())
+        def covered(box):
+            width = min(box.xMax(), corridor[2]) - max(box.xMin(), corridor[0])
+            height = min(box.yMax(), corridor[3]) - max(box.yMin(), corridor[1])
+            return max(width, 0) * max(height, 0)
+
+        blocked = sum(covered(blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft())
         inside = [inst for inst in block.getInsts()
                   if not inst.getMaster().isBlock() and inst.isPlaced() and overlaps(inst.getBBox(), corridor)]
         others = [inst.getName() for inst in inside if not is_clock_cell(inst)]
+        tree = sum(covered(inst.getBBox()) for inst in inside if is_clock_cell(inst) and inst.isFixed())
+        closed = blocked + tree >= (corridor[2] - corridor[0]) * (corridor[3] - corridor[1])
         check(closed and not others,
               f"clock corridor {corridor[1] / dbu:.2f} to {corridor[3] / dbu:.2f} um at x = {area[0] / dbu:.2f} um "
-              f"({'blocked' if closed else 'no blockage'}, {len(inside) - len(others)} clock and fill cells, "
+              f"({'closed' if closed else 'not closed'} by blockages and fixed tree cells, {len(inside) - len(others)} clock and fill cells, "
               f"{len(others)} other cells{': ' + ', '.join(others[:3]) if others else ''})")
     for span in spans:
         blocked = any(not blockage.isSoft() and covers(blockage.getBBox(), span) for blockage in block.getBlockages())

@@ -1,0 +1,291 @@
+Integration notes
+=================
+
+The pulse shaper is delivered as one hard block, ``fdps``, for the chip's top
+level in IHP SG13G2. It runs on one clock, ``clk_core``, at 140 MHz, takes its
+supplies on TopMetal1 and leaves TopMetal2 to the chip. ``make views`` writes
+every view from the final layout into ``build/views``. The abstract and the
+two timing models are also committed under ``views/``, and sign-off holds them
+equal to the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``fdps.gds``
+     - Final layout with fill, as signed off
+   * - Abstract
+     - ``fdps.lef``
+     - Outline, pins, obstructions
+   * - Timing, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+     - ``fdps_slow.lib``, ``fdps_fast.lib``
+     - Arcs of every port against ``clk_core``, area, leakage
+   * - Netlist
+     - ``fdps.v``, ``fdps.pg.v``
+     - Final netlist, and the same with supply pins and without fill cells
+       for the top's LVS
+   * - Parasitics
+     - ``fdps_slow.spef``, ``fdps_fast.spef``
+     - The sign-off extraction of the final layout
+   * - Constraints
+     - ``fdps_func.sdc``, ``fdps_shift.sdc``, ``fdps_capture.sdc``
+     - The signed-off constraints of each mode, resolved to plain SDC
+   * - North pin order
+     - ``fdps_north_pins.csv``
+     - Pin, layer and position of every north pin, as recorded at freeze
+
+The figures below come from run 14, the ECO of the routed block at commit
+ba252d0, unless another run is named. They will be replaced by those of the
+final run.
+
+Outline and placement
+---------------------
+
+The block is a rectangle of 2237.76 by 1398.60 um (3,129,731
+um\ :sup:`2`), long side north. Its origin is the lower left corner, and it
+is placed unrotated (R0), because the pin order of the north edge is fixed
+for the partition that abuts it there.
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline.
+Around each pin it leaves a gap of that layer's minimum spacing, so that the
+top can reach the pin from outside the outline. The top keeps its spacing
+rules to these obstructions and places no cell inside the outline. The
+partition to the north abuts the north edge, so that its stream pins meet
+the block's.
+
+Pins
+----
+
+Every signal pin is on Metal4 at the outline, 0.20 um wide and 1 um deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - North, west half of the central band
+     - ``s_axis_*``
+     - 52
+   * - North, east half of the central band
+     - ``m_axis_*``
+     - 67
+   * - South
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``bist_*``
+     - 237
+   * - West
+     - ``clk_core``
+     - 1
+
+The north order and positions are those of the specification (section
+Floorplan, North pin order), and ``fdps_north_pins.csv`` gives each pin's
+exact position. The positions of the other pins are taken from the LEF.
+In run 14 ``clk_core`` still sits on the south edge, 57 um west of the
+band's middle. It moves to the west edge in the final floorplan, and the
+notes describe that placement.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps,
+4.0 um wide, alternating 4.0 um apart, at a pitch of 75.6 um for each net,
+over the full height of the block. The top's grid must connect every strap of
+both nets, with horizontal TopMetal2 straps and TopVia2 on each crossing. The
+block draws nothing on TopMetal2, and the top may route TopMetal2 over the
+whole block.
+
+The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of
+them is wider than 5 um and they run side by side for more than 50 um. This
+holds for the top's straps and rings over the block as well as elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run, check
+   * - Power at 140 MHz on the workload
+     - 113.5 mW (estimate)
+     - run 12, sign-off ``power``
+   * - Static IR drop, fed over the TopMetal1 pins
+     - 0.192% on VDD, 0.137% on VSS (estimate)
+     - run 12, sign-off ``ir``
+   * - Leakage in the timing models
+     - 58.2 uW slow (estimate)
+     - run 14, ``make views``
+
+The figures are estimates because the SRAMs enter them through their
+Liberty models and LEF abstracts, whose internal grid the drop analysis does
+not see. The block's limit of 3% per rail is the specification's share of
+the chip's drop, and the top's grid adds its own drop to these figures.
+
+Clock
+-----
+
+``clk_core`` is the only clock. It enters on the west edge and drives a tree
+of ``sg13g2_buf_16`` built for 7.14 ns. Three clock gates
+(``sg13g2_slgcp_1``) sit behind it, one for the engine and one for each
+memory set. ``test_mode`` high forces all three open, so every flop and
+macro sees every edge during scan test.
+
+The insertion delay from the pin to the registers, with the block's 5% OCV
+derates and a ``sg13g2_buf_4`` driving the pin, was measured on run 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arrival at the register nearest the mean (early, late)
+     - Shortest and longest path in the model, without OCV
+   * - Slow, 1.08 V, 125 C
+     - 2.09 ns, 2.31 ns
+     - 1.66 ns, 2.64 ns
+   * - Fast, 1.32 V, -40 C
+     - 0.93 ns, 1.03 ns
+     - 0.75 ns, 1.23 ns
+
+The port budgets count from the mean arrival, so the top sees the block's
+ports as if they were clocked that much after its own edge at the pin.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchroniser on ``clk_core``. It must stay low for at least 4 rising edges of
+``clk_core`` with the clock running. While it is low, and until the
+initialisation after it has ended (at most 100 cycles), ``s_axis_tready`` and
+``m_axis_tvalid`` are low, so no port accepts a transfer. In function the
+path from the pin to the synchroniser is bounded to one period and has no
+hold requirement. ``test_mode`` bypasses the synchroniser.
+
+Port budgets
+------------
+
+The block was closed with the budgets below, counted from the mean clock
+arrival at its registers. Every stream and BIST port is registered next to
+its pin, so the rest of the period is the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay, min and max
+     - Driver
+     - Load
+   * - ``s_axis_*``, ``m_axis_*``
+     - 0, 2.9 ns (40% of the period)
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``bist_*``
+     - 0, 3.6 ns (50%)
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - ``scan_in``, ``scan_out``
+     - 0, 3.6 ns
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - ``rst_n``
+     - one period to the synchroniser in function, 0 and 3.6 ns in capture
+     - ``sg13g2_buf_4``
+     -
+
+The stream budgets assume that the partition to the north abuts the block
+and registers both streams at its own pins, so 2.9 ns covers its clock to
+output, the wire across the boundary and its setup. The BIST budget assumes a
+controller across the die that launches from and captures into registers
+clocked by ``clk_core`` with the same insertion delay as the block. The scan
+ports come from the same test controller and share its budget.
+
+The BIST controller must keep to the rules of the interface specification
+(section BIST). A command taken at edge E acts on the macro at E+4, and its
+read data is on ``bist_dout_a`` or ``bist_dout_b`` from E+7. The first edge
+after ``rst_n`` rises still belongs to the reset. Once ``bist_en`` is seen
+high after initialisation, the block locks until the next reset, and the
+block must be reset after BIST, because BIST overwrites the stored block and
+the weight table. A reset released with ``bist_en`` high waits for 8 edges of
+``bist_en`` low before it initialises.
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain
+*i* takes the *i*-th of eight stripes of equal flop count from west to east,
+and both ends of every chain lie near the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+   * - 0, 2, 5
+     - 708 each
+   * - 1, 3, 4, 6, 7
+     - 709 each
+
+The lengths are those that ``make scan-check`` traced and shifted on run 12.
+Chains shift at 25 MHz with ``test_mode``, ``scan_en`` and ``rst_n`` high.
+Capture runs at 25 MHz with ``test_mode`` high and ``scan_en`` low. In
+function both ``test_mode`` and ``scan_en`` must be held low.
+
+Timing models
+-------------
+
+Each Liberty model is written in an OpenROAD session with only its own corner
+loaded, on the sign-off extraction of the final layout and the function
+constraints. Inputs carry setup and hold arcs against ``clk_core``, outputs
+carry clock-to-output arcs over the output load, and ``clk_core`` carries the
+shortest and longest paths of the tree. ``test_mode`` and ``scan_en`` are
+constant in function, so their arcs are those of a second model written with
+both released. The model's area is the outline, and its leakage is the
+block's at that corner.
+
+Supply pins are ``pg_pin`` groups, and the models include no driver at the
+inputs, so the top's own drivers time the block's input capacitance. The
+models already contain the block's delays, so the top must not derate the
+block's instance again.
+
+``make views`` reads the views back in a top that holds the block as its one
+instance, from the LEF and each Liberty model, timed with ``fdps_func.sdc``.
+There the budgets are counted from the clock pin, so the arrival at the
+reference register that the SDC names is added to each input delay and
+taken from each output delay. Every port's setup and hold slack must then lie
+within 30 ps of the block's own timing, flat on its SPEF at the same corner.
+The 30 ps cover what the models cannot follow: their constraints are single
+values at an ideal input slew, and the top's driver sees the input net as one
+lumped capacitance. A check of the pins compares the LEF with the GDS and the
+north order with the specification.
+
+The models of run 14 do not meet that tolerance. ``write_timing_model``
+leaves out the 5% OCV derates, so its arcs are the same with derates of 0,
+5% and 20%, and each port is timed against one clock arrival instead of the
+early and late ones. The top then reads the slack of the ports as below
+(top less block, 214 input and 139 output slacks at each corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - Slow
+     - +0.279 to +0.407 ns
+     - -0.027 to +0.040 ns
+     - -0.114 to -0.008 ns
+     - +0.337 to +0.407 ns
+   * - Fast
+     - +0.112 to +0.165 ns
+     - -0.002 to +0.023 ns
+     - -0.039 to +0.004 ns
+     - +0.137 to +0.163 ns
+
+The bound on ``rst_n``, set with
+``set_max_delay -ignore_clock_latency``, becomes a setup arc that contains
+the insertion delay, so the top reads it 2.29 ns too easy. Until the models
+carry the OCV, the top must time the block's ports from its flat netlist
+and SPEF with ``fdps_func.sdc``, or take these differences as margins.
