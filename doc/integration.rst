@@ -59,7 +59,8 @@ the block's.
 Pins
 ----
 
-Every signal pin is on Metal4 at the outline, 0.20 um wide and 1 um deep.
+The stream, BIST, scan and reset pins are on Metal4 at the outline, 0.20 um
+wide and 1 um deep. ``clk_core`` is on Metal3, 1 um deep and 0.20 um tall.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,181 @@
+Run 15: make signoff at d9a8e9d, clock on the west edge
+========================================================
+
+``make signoff NUM_CORES=8`` from a fresh clone of commit d9a8e9d with an
+empty build folder, started at 00:44. The commit puts ``clk_core`` back on
+the west edge with a corridor of six rows for the tree's trunk, places every
+SRAM read-data register under its pin before global placement, and adds
+capture mode's removal check at the reset synchroniser to the flow's
+constraints. The flow reached the GDS in 100 minutes (global route 34,
+detailed route 47). The first ECO round then stalled in detailed routing
+after its antenna repair, so the run gave no sign-off verdict in this
+session. The figures below are those of the routed block before the ECO
+(variant ``base``), from ``signoff run --only
+parasitics,slack,clocks,electrical,placement,crossings -D variant=base`` and
+the own checks and reports run on that layout by hand.
+
+Trials before the run
+---------------------
+
+Two trial flows to global route (at 8 and 4 threads) settled the corridor.
+
+* With a soft blockage over the corridor, global placement left some cells
+  inside the hard-blocked space around it, and the legaliser moved 20 of
+  them (``nand2``, ``o21ai`` and repair buffers) into the corridor's rows.
+* A hard blockage over the corridor with the tree's buffers fixed in it
+  failed ``check_placement``:
+
+  .. code-block:: text
+
+     [WARNING DPL-0004] Placed in rows check failed (7).
+     [ERROR DPL-0033] detailed placement checks failed.
+
+The corridor is therefore blocked through placement, opened before the tree
+is built, and closed after it by blockages over every part of its rows that
+no tree cell covers. In run 15:
+
+.. code-block:: text
+
+   [INFO FLW-0942] Placed 512 read-data registers at their macro pins.
+   [INFO FLW-0943] Released 512 cells held through global placement.
+   [INFO FLW-0935] Clock corridor opened to the tree.
+   [INFO FLW-0936] Clock corridor closed around 7 tree cells (12 blockages), 0 other cells moved to the band.
+   worst slack max 0.07      (end of global route, flow estimates)
+   worst slack min 0.03
+
+Global routing had no overflow.
+
+Clock pin on the west edge
+--------------------------
+
+Arrival of ``clk_core`` at the register clock pins, late rising edge with
+derates, on sign-off's extraction (``make review-report``). Run 14 had the
+pin on the south edge near the band's middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14, slow
+     - Run 15 base, slow
+     - Run 14, fast
+     - Run 15 base, fast
+   * - Registers, min, mean, max
+     - 2.066, 2.314, 2.769 ns
+     - 2.116, 2.324, 2.808 ns
+     - 0.915, 1.029, 1.290 ns
+     - 0.935, 1.032, 1.308 ns
+   * - Spread
+     - 0.703 ns
+     - 0.692 ns
+     - 0.376 ns
+     - 0.373 ns
+   * - SRAM clock pins, mean
+     - 1.870 ns
+     - 1.912 ns
+     - 0.857 ns
+     - 0.876 ns
+   * - Port registers against the mean
+     - -0.118 to +0.106 ns
+     - -0.079 to +0.025 ns
+     - -0.057 to +0.067 ns
+     - -0.040 to +0.018 ns
+
+The mean arrival rose by 0.01 ns at the slow corner and 0.003 ns at the fast
+one. The root net runs about 1,100 um from the west pin to the tree's first
+buffer in the band, against about 750 um from the south pin before, and the
+tree builder drives it through two ``sg13g2_buf_16`` in the corridor. Sign-off's ``clocks`` check passes
+(15 of 15 items, clock slew 139 ps). The floorplan check passes on the
+routed layout with the pin on the west edge and the corridor holding only
+the 7 tree cells, and it fails on run 11's layout:
+
+.. code-block:: text
+
+   FAIL clock pin on the west edge between the west pairs, with its corridor
+   FAIL port clk_core on the south edge in Metal4 (wanted west, Metal3)
+
+SRAM read data and reset removal
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Run 15 base
+   * - Longest read-data net (wire, load at slow)
+     - 296.5 um, 70.4 fF (run 14 after the ECO)
+     - 49.3 um, 12.4 fF
+   * - Removal, capture, fast, ``rst_n`` to the synchroniser
+     - -0.023 ns (run 12 after the ECO)
+     - +0.247 ns
+
+The registers that drive the macro inputs stay where the placer put them.
+The longest such net is ``B_DIN[17]`` of bank 3 set 0, 1,159 um and
+283.5 fF, driven by a repair buffer. Moving those registers to their pins
+would move the long wire into the engine's and loader's paths into them,
+which have far less slack than the SRAM input pins.
+
+Before the ECO
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 15 base
+   * - Setup, func, slow
+     - -1.131 ns, 8 endpoints (``u_output.drain_rd_set`` to ``a_addr_q[2]``
+       of bank 3 set 0)
+   * - Hold, fast
+     - -0.087 ns, 27 endpoints (``B_DIN[31]`` of bank 3 set 0)
+   * - Slew pins over, slow
+     - 104
+   * - Capacitance pins over, slow, typical, fast
+     - 75, 51, 37
+   * - Cells, area without fill, utilisation
+     - 43,171, 761,549 um\ :sup:`2`, 50.2%
+   * - Hold buffers
+     - 510 (run 12: 692)
+   * - Congestion (``make congestion-check``)
+     - 0.02% of gcells
+
+The own checks (scan shift through all 8 chains of 708 and 709 flops, reset,
+congestion, TopMetal2, floorplan) pass on the base layout.
+
+ECO round 1
+-----------
+
+.. code-block:: text
+
+   worst slack max -1.13
+   worst slack min -0.09
+   [INFO RSZ-0034] Found 269 slew violations.
+   [INFO RSZ-0036] Found 149 capacitance violations.
+   [INFO RSZ-0038] Inserted 160 buffers in 315 nets.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.   (WNS -0.202 -> +0.386 on the estimates)
+   [INFO RSZ-0032] Inserted 91 hold buffers.
+   [INFO FLW-0990] ECO: 791 instances new, moved or resized; 1509 nets routed again.
+   [INFO DRT-0199]   Number of violations = 0.        (first detailed route)
+   [INFO GRT-0015] Inserted 91 diodes.
+   [INFO DRT-0199]   Number of violations = 3960.
+   ...
+   [INFO DRT-0199]   Number of violations = 89.
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5
+   Metal Spacing       11      2      4      0
+   Short               10     19     16     27
+   ...
+   [INFO DRT-0199]   Number of violations = 22.
+
+Run 14's first round inserted 39 diodes and its second detailed route ended
+clean. Here the router's later iterations took 6 to 10 minutes each, mostly
+on one thread, and stayed at 22 violations from about 04:05. The cause is
+not found yet. A probe that repeats the round and saves the layout right
+after the antenna repair was started to see where the 91 diodes stand.
+
+Not run
+-------
+
+The second ECO round, the sign-off run on the final layout (DRC and LVS
+among it), the review and size reports on it and the hand-off views. The
+block is not signed off.

@@ -16,32 +16,35 @@ The RTL is frozen at commit 5b5af20, and the outline (2237.76 x 1398.60 um,
 45.89% starting utilisation) and the north pin order are written into the
 specification. The block is **not signed off**.
 
-* Run 10 is one uninterrupted `make signoff` from a clean checkout of commit
-  225dcd7: GDS, the whole sign-off run and the own checks. Verdict SIGNOFF
-  FAIL: 27 checks pass, DRC and LVS among them; setup misses by 1.971 ns and
-  the electrical limits miss (runs/10_clean_signoff_head.rst).
-* Since then the flow estimates wires as sign-off extracts them, places for
-  timing, and ends in two rounds of timing ECO on sign-off's own extraction
-  (commits 621ddb0 and 4033d2c). Run 12 took the block through that flow and
-  signed off the ECO's layout: setup and hold are met in every mode at every
-  corner. A removal check in capture mode (-0.023 ns) and 3 slew and 44
-  capacitance pins remain (runs/12_matched_estimates_eco.rst). Run 12 ran in
-  the working tree at 4 threads, not as `make signoff` from a clean checkout.
-* Run 13 repeated run 12's second ECO round with margins of 30% on slew and
-  capacitance and the typical corner added: no slew pin and 3 capacitance
-  pins over at the slow corner, 1 at the typical, setup and hold still met
-  (runs/13_eco_margins.rst). `make eco` now gives both rounds these
-  settings.
-* Run 14 is `make eco` at ba252d0 on run 12's routed block: setup +0.372 ns,
-  hold met, no slew pin over, one capacitance pin over (an SRAM output, 70.4
-  fF against 64), and the same removal miss; DRC and the other checks were
-  not run on it (runs/14_eco_at_head.rst). `make signoff` at the head has not
-  yet run in full.
+* Run 15 is `make signoff` from a clean checkout of commit d9a8e9d. That
+  commit puts `clk_core` back on the west edge, with a corridor of six rows
+  between the west bank pairs for the clock tree's trunk, places every SRAM
+  read-data register under its pin, and repairs capture mode's removal check
+  at the reset synchroniser in the flow. The flow reached the GDS in 100
+  minutes with no overflow. Before the ECO, sign-off's extraction shows the
+  removal met (+0.247 ns, run 12: -0.023 ns), the longest read-data net at
+  12.4 fF (run 14: 70.4 fF against 64), the clock checks passing and the own
+  checks passing. The first ECO round then stalled in detailed routing after
+  its antenna repair (91 diodes, 22 violations left), so run 15 gave no
+  sign-off verdict (runs/15_clean_signoff_west_clock.rst).
+* Run 12 is the last layout that went through the whole sign-off: SIGNOFF
+  FAIL with 27 checks passing, DRC and LVS clean, setup and hold met, and the
+  removal miss, 3 slew and 44 capacitance pins open
+  (runs/12_matched_estimates_eco.rst). Run 14 repeated its ECO with margins:
+  no slew pin and one capacitance pin over (runs/14_eco_at_head.rst).
+* Run 10 is the last uninterrupted `make signoff` that reached a verdict
+  (commit 225dcd7, SIGNOFF FAIL, runs/10_clean_signoff_head.rst).
+* `signoff/pending` holds no row. Run 12's rows no longer describe the
+  head's layout, and run 15 ended without the verdict that new rows must
+  match.
+* `make views` has been tried on run 14's layout only. Its pin read-back
+  passes, and its timing read-back fails because OpenROAD's
+  `write_timing_model` leaves out the 5% OCV derates, so the models read
+  port slacks up to 0.41 ns better than the block's own timing
+  (doc/integration.rst).
 
-Each open item stands in `signoff/pending` with its figure from run 12, the
-last run of the whole flow. The
-table gives run 12's figures; the layout picture is run 12's block after the
-ECO.
+The table gives the figures of the run named in each row. The layout
+picture is run 12's block after the ECO.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -52,20 +55,22 @@ ECO.
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 12, 4033d2c |
 | Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.119 ns, met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 12, 4033d2c |
 | Hold, every corner, 50 ps uncertainty | slack at least 0 | met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 12, 4033d2c |
-| Recovery and removal | slack at least 0 | **-0.023 ns** removal in `capture` at the fast corner, `rst_n` to the reset synchroniser, 2 endpoints | sign-off `slack`, run 12, 4033d2c |
+| Recovery and removal | slack at least 0 | met before the ECO, removal +0.247 ns in `capture` at the fast corner (run 12 after the ECO: **-0.023 ns**, `rst_n` to the reset synchroniser) | sign-off `slack`, run 15 before the ECO, d9a8e9d |
 | Slew and capacitance | Liberty limits | **3 slew and 44 capacitance pins over** at the slow corner, 21 and 5 capacitance pins at the typical and fast corners (run 10: 97 slew, 117 capacitance; run 13's ECO round: 0 slew, 3 capacitance at the slow corner) | sign-off `electrical`, runs 12 and 13, 4033d2c |
 | Hold at the macro inputs (DR8) | slack at least 0 | +0.004 ns fast, +0.061 ns slow, 692 hold buffers | `make review-report`, run 12, 4033d2c |
 | SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.350 ns and +2.084 ns | `make review-report`, run 12, 4033d2c |
-| Cells as placed | about 31,000 | 43,451 cells, 764,817 um2 without fill, 50.3% of the core with the macros, in the routed block after the ECO (at the narrowest allowed width, 14 bits) | sign-off `placement`, run 12, 4033d2c |
+| Cells as placed | about 31,000 (the requirements' estimate) | 43,451 cells, 764,817 um2 without fill, 50.3% of the core with the macros, after the ECO of run 12; 43,171 in run 15 before the ECO. The specification (section Size) gives the breakdown by origin, at the narrowest allowed width of 14 bits | sign-off `placement`, runs 12 and 15; `make size-report` |
+| Clock pin | west edge | west edge, Metal3, at the middle of the gap between bank pairs 0 and 1; mean insertion delay 2.324 ns slow, 1.032 ns fast, port registers within -0.079 to +0.025 ns of the mean | `make floorplan-check`, `make review-report`, run 15 before the ECO, d9a8e9d |
+| SRAM read-data nets | the SRAM's 64 fF output limit | longest 49.3 um and 12.4 fF (run 14: 296.5 um, 70.4 fF) | `make review-report`, run 15 before the ECO, d9a8e9d |
 | Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.89% | frozen at 10e0667 |
-| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.03% | `make congestion-check`, run 12, 621ddb0 |
+| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.02% | `make congestion-check`, run 15, d9a8e9d |
 | Static IR drop | at most 3% per rail | 0.192% on VDD, 0.137% on VSS, fed over the TopMetal1 pins | sign-off `ir`, run 12, 4033d2c |
 | DRC, LVS, antennas, routing | clean | clean (the kit's DRC decks took 7,769 s) | sign-off `drc`, `lvs`, `antenna`, `routing`, run 12, 4033d2c |
 | Power at 140 MHz on the workload | none set | 113.5 mW | sign-off `power`, run 12, 4033d2c |
-| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make scan-check`, run 12, 4033d2c |
+| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make scan-check`, run 15 before the ECO, d9a8e9d |
 | No shape on TopMetal2 | none | no shape | `make topmetal2-check`, run 12, 4033d2c |
 | No control output unknown after reset (Icarus) | none | none | `make reset-check`, run 12, 4033d2c |
-| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL** in run 12: 27 checks pass; `slack` fails on the capture-mode removal miss (listed in `signoff/pending` since) and `electrical` is open. Run 10: SIGNOFF FAIL, `electrical` fails, `slack` open | runs 12 and 10 |
+| Sign-off | SIGNOFF PASS at 140 MHz | no verdict in run 15 (the first ECO round stalled in detailed routing). Run 12: **SIGNOFF FAIL**, 27 checks pass, `slack` fails on the capture-mode removal miss and `electrical` is open | runs 15 and 12 |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
@@ -105,10 +110,12 @@ off.
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
 | `make layout` | Placement, clock tree, global and detailed routing, fill and GDS |
 | `make eco` | Timing ECO on the routed database in two rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1` and `eco` with their own report and GDS |
-| `make signoff` | The whole flow and the ECO, then `signoff run --record` on the ECO's layout and the own checks (`make checks`) |
+| `make signoff` | The whole flow and the ECO, then `signoff run --record` on the ECO's layout, the own checks (`make checks`), the review and size reports on sign-off's extraction, and the hand-off views |
 | `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, and the floorplan check on the routed database |
-| `make review-report`, `make layout-image` | Slack of the review findings DR7 and DR8, and the small picture of the final layout |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist, SPEF, SDC and the north pin order |
+| `make review-report` | Clock arrivals at the registers and SRAMs, the longest net at each SRAM pin group, and the slack of the review findings DR7 and DR8, one session a corner (`REVIEW_SPEF_DIR` names sign-off's extraction) |
+| `make size-report` | Cells of the final layout by origin, against the synthesised netlist |
+| `make layout-image` | The small picture of the final layout |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own, on sign-off's extraction), netlists with and without supply pins, SPEF, one SDC a mode and the north pin order, then `make views-check`, which reads them back (doc/integration.rst) |
 
 `build/` holds everything that is built. Runs use 8 threads and repeat
 exactly at that count. The final layout is the ECO's
