@@ -7,9 +7,9 @@ the west edge with a corridor of six rows for the tree's trunk, places every
 SRAM read-data register under its pin before global placement, and adds
 capture mode's removal check at the reset synchroniser to the flow's
 constraints. The flow reached the GDS in 100 minutes (global route 34,
-detailed route 47). The first ECO round then stalled in detailed routing
-after its antenna repair, so the run gave no sign-off verdict in this
-session. The figures below are those of the routed block before the ECO
+detailed route 47). The first ECO round took 2 hours 18 minutes, most of it
+in detailed routing after its antenna repair, and the run did not reach
+sign-off. The figures below are those of the routed block before the ECO
 (variant ``base``), from ``signoff run --only
 parasitics,slack,clocks,electrical,placement,crossings -D variant=base`` and
 the own checks and reports run on that layout by hand.
@@ -168,14 +168,46 @@ ECO round 1
    [INFO DRT-0199]   Number of violations = 22.
 
 Run 14's first round inserted 39 diodes and its second detailed route ended
-clean. Here the router's later iterations took 6 to 10 minutes each, mostly
-on one thread, and stayed at 22 violations from about 04:05. The cause is
-not found yet. A probe that repeats the round and saves the layout right
-after the antenna repair was started to see where the 91 diodes stand.
+clean within minutes. Here the router's later iterations took 6 to 10
+minutes each, mostly on one thread, and held 22 violations for about 25
+minutes before they cleared. That detailed route took 69 minutes. A further
+antenna round then found 6 nets, inserted 15 diodes and routed clean in 16
+minutes, and the round ended at 04:45, 2 hours 18 minutes after it started.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 03:40:40, elapsed time = 01:08:50
+   [INFO ANT-0002] Found 6 net violations.
+   [INFO GRT-0015] Inserted 15 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The first round repairs 269 slew and 149 capacitance misses, which run 14's
+round 1 (246 and 190) did as well, but it reroutes 1,509 nets (run 14:
+1,318) and needs more than twice the diodes. Where the diodes stand, and
+why the router took so long to clear the last violations around them, was
+not found.
+
+ECO round 2
+-----------
+
+Round 2 starts from sign-off's extraction of round 1's layout:
+
+.. code-block:: text
+
+   worst slack max -0.02
+   worst slack min -0.04
+   tns max -0.02
+   [INFO RSZ-0034] Found 40 slew violations.          (with the 30% margin)
+   [INFO RSZ-0036] Found 108 capacitance violations.  (with the 30% margin)
+   [INFO RSZ-0038] Inserted 24 buffers in 135 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 22 hold buffers.
 
 Not run
 -------
 
-The second ECO round, the sign-off run on the final layout (DRC and LVS
-among it), the review and size reports on it and the hand-off views. The
-block is not signed off.
+The end of the second ECO round, the sign-off run on the final layout (DRC
+and LVS among it), the review and size reports on it and the hand-off
+views. The block is not signed off.

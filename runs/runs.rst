@@ -162,11 +162,11 @@ without fill.
      - ``14_eco_at_head.rst``
    * - 15
      - d9a8e9d
-     - make signoff from a clean checkout: GDS; first ECO round stalled in detailed routing (22 violations)
+     - make signoff from a clean checkout: GDS and the first ECO round (2 h 18 min); no sign-off verdict
      - -1.131 before the ECO (sign-off)
      - -2.19 before the ECO (sign-off)
      - -0.087 before the ECO (sign-off, fast); removal +0.247 in capture
      - 0
-     - 22 (router, ECO round 1, unfinished)
+     - 0 (router, ECO round 1)
      - 761,549 before the ECO
      - ``15_clean_signoff_west_clock.rst``

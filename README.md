@@ -24,9 +24,10 @@ specification. The block is **not signed off**.
   minutes with no overflow. Before the ECO, sign-off's extraction shows the
   removal met (+0.247 ns, run 12: -0.023 ns), the longest read-data net at
   12.4 fF (run 14: 70.4 fF against 64), the clock checks passing and the own
-  checks passing. The first ECO round then stalled in detailed routing after
-  its antenna repair (91 diodes, 22 violations left), so run 15 gave no
-  sign-off verdict (runs/15_clean_signoff_west_clock.rst).
+  checks passing. The first ECO round then took 2 hours 18 minutes, most of
+  it in detailed routing after its antenna repair (91 diodes), so run 15
+  did not reach sign-off
+  (runs/15_clean_signoff_west_clock.rst).
 * Run 12 is the last layout that went through the whole sign-off: SIGNOFF
   FAIL with 27 checks passing, DRC and LVS clean, setup and hold met, and the
   removal miss, 3 slew and 44 capacitance pins open
@@ -70,7 +71,7 @@ picture is run 12's block after the ECO.
 | Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make scan-check`, run 15 before the ECO, d9a8e9d |
 | No shape on TopMetal2 | none | no shape | `make topmetal2-check`, run 12, 4033d2c |
 | No control output unknown after reset (Icarus) | none | none | `make reset-check`, run 12, 4033d2c |
-| Sign-off | SIGNOFF PASS at 140 MHz | no verdict in run 15 (the first ECO round stalled in detailed routing). Run 12: **SIGNOFF FAIL**, 27 checks pass, `slack` fails on the capture-mode removal miss and `electrical` is open | runs 15 and 12 |
+| Sign-off | SIGNOFF PASS at 140 MHz | no verdict in run 15 (its first ECO round took 2 h 18 min). Run 12: **SIGNOFF FAIL**, 27 checks pass, `slack` fails on the capture-mode removal miss and `electrical` is open | runs 15 and 12 |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
