@@ -185,9 +185,11 @@ minutes, and the round ended at 04:45, 2 hours 18 minutes after it started.
 
 The first round repairs 269 slew and 149 capacitance misses, which run 14's
 round 1 (246 and 190) did as well, but it reroutes 1,509 nets (run 14:
-1,318) and needs more than twice the diodes. Where the diodes stand, and
-why the router took so long to clear the last violations around them, was
-not found.
+1,318) and needs more than twice the diodes. Of the 106 diodes that round 1
+added, 85 stand within 60 um of a macro's pin edge, mostly on nets that
+repair buffers or the input registers drive into the macro inputs, and only
+2 on nets of the read-data registers. Why the router took so long to clear
+the last violations around them was not found.
 
 ECO round 2
 -----------
