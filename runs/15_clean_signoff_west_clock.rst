@@ -7,12 +7,13 @@ the west edge with a corridor of six rows for the tree's trunk, places every
 SRAM read-data register under its pin before global placement, and adds
 capture mode's removal check at the reset synchroniser to the flow's
 constraints. The flow reached the GDS in 100 minutes (global route 34,
-detailed route 47). The first ECO round took 2 hours 18 minutes, most of it
-in detailed routing after its antenna repair, and the run did not reach
-sign-off. The figures below are those of the routed block before the ECO
-(variant ``base``), from ``signoff run --only
-parasitics,slack,clocks,electrical,placement,crossings -D variant=base`` and
-the own checks and reports run on that layout by hand.
+detailed route 47), and the two ECO rounds took 2 hours 18 minutes and 53
+minutes, most of it in detailed routing after antenna repair. The whole
+sign-off run that ``make signoff`` then started (DRC about two hours) had
+not ended when this record was written. The figures below come from
+``signoff run --only`` on the routed block before the ECO (variant ``base``)
+and on the final layout (variant ``eco``), and from the own checks and
+reports run on those layouts by hand.
 
 Trials before the run
 ---------------------
@@ -207,9 +208,85 @@ Round 2 starts from sign-off's extraction of round 1's layout:
    [INFO RSZ-0098] No setup violations found
    [INFO RSZ-0032] Inserted 22 hold buffers.
 
+Round 2 routed 340 nets again and ended clean without a further antenna
+round at 05:38, after 53 minutes.
+
+After the ECO
+-------------
+
+While ``make signoff`` went on with its sign-off run, ``signoff run --only
+parasitics,slack,clocks,electrical,antenna,routing,placement,crossings,macros,grid
+-D variant=eco -j 6`` judged the final layout:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 39 s
+   PASS  crossings    6 of 6 items passed, 49 s
+   PASS  antenna      1 of 1 items passed, 84 s
+   PASS  grid         7 of 7 items passed, 172 s
+   PASS  macros       7 of 7 items passed, 234 s
+   PASS  parasitics   3 of 3 items passed, 284 s
+   FAIL  electrical   25 of 28 items passed, 285 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place13258/X 319.3 fF (at most 300), place12505/X 314.9 fF (at most 300)
+   PASS  slack        57 of 57 items passed, 285 s
+   PASS  routing      6 of 6 items passed, 402 s
+   PASS  clocks       15 of 15 items passed, 514 s
+   figures: ... setup_slack_ns=0.49187 hold_slack_ns=0.025528
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12 after the ECO
+     - Run 15 after the ECO
+   * - Setup, func, slow
+     - +0.119 ns
+     - +0.492 ns
+   * - Hold, func, fast
+     - +0.031 ns
+     - +0.026 ns (``A_BIST_DIN[14]`` of bank 1 set 0)
+   * - Removal, capture, fast
+     - -0.023 ns
+     - +0.249 ns
+   * - Slew pins over
+     - 3
+     - none
+   * - Capacitance pins over, slow, typical, fast
+     - 44, 21, 5
+     - 2, 0, 0
+   * - Longest read-data net
+     - not read (run 14: 70.4 fF)
+     - 49.3 um, 12.4 fF
+   * - Hold at the macro inputs, slow and fast (DR8)
+     - +0.061, +0.004 ns, 692 hold buffers
+     - +0.087, +0.026 ns, 623 hold buffers
+   * - SRAM read and read-back setup (DR7)
+     - +1.350, +2.084 ns
+     - +1.353, +1.982 ns
+   * - Clock arrival at the registers, mean and spread, slow
+     - not read
+     - 2.322 ns, 0.686 ns
+   * - Port registers against the mean, slow
+     - not read
+     - -0.087 to +0.036 ns
+   * - Cells, area without fill
+     - 43,451, 764,817 um\ :sup:`2`
+     - 43,587, 767,740 um\ :sup:`2`
+
+The scan, TopMetal2 and floorplan checks, run from the clone on the final
+layout, pass (8 chains of 708 and 709 flops, no TopMetal2 shape, the clock
+pin on the west edge and the corridor holding only the 7 tree cells).
+
+The two capacitance pins are ``sg13g2_buf_1`` cells of the placement
+repair (``place13258`` and ``place12505``) in bank 3's channel, each driving
+one load about 790 um north in bank 2's channel, across macros and the
+blocked space between the east pairs, where no buffer can stand. The ECO's
+``repair_design`` did not upsize them, and why was not found. A stronger
+driver on such nets is the next fix.
+
 Not run
 -------
 
-The end of the second ECO round, the sign-off run on the final layout (DRC
-and LVS among it), the review and size reports on it and the hand-off
-views. The block is not signed off.
+The rest of ``make signoff``: its sign-off run (DRC and LVS among it) was
+still running, and its own checks, reports and hand-off views had not run,
+when this record was written. The block is not signed off.

@@ -162,11 +162,11 @@ without fill.
      - ``14_eco_at_head.rst``
    * - 15
      - d9a8e9d
-     - make signoff from a clean checkout: GDS and the first ECO round (2 h 18 min); no sign-off verdict
-     - -1.131 before the ECO (sign-off)
-     - -2.19 before the ECO (sign-off)
-     - -0.087 before the ECO (sign-off, fast); removal +0.247 in capture
+     - make signoff from a clean checkout: GDS, two ECO rounds; partial sign-off of the final layout, whole sign-off unfinished
+     - +0.492 (sign-off)
+     - 0 (sign-off)
+     - +0.026 (sign-off, fast); removal +0.249 in capture
      - 0
-     - 0 (router, ECO round 1)
-     - 761,549 before the ECO
+     - 0 (router)
+     - 767,740
      - ``15_clean_signoff_west_clock.rst``

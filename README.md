@@ -21,13 +21,14 @@ specification. The block is **not signed off**.
   between the west bank pairs for the clock tree's trunk, places every SRAM
   read-data register under its pin, and repairs capture mode's removal check
   at the reset synchroniser in the flow. The flow reached the GDS in 100
-  minutes with no overflow. Before the ECO, sign-off's extraction shows the
-  removal met (+0.247 ns, run 12: -0.023 ns), the longest read-data net at
-  12.4 fF (run 14: 70.4 fF against 64), the clock checks passing and the own
-  checks passing. The first ECO round then took 2 hours 18 minutes, most of
-  it in detailed routing after its antenna repair (91 diodes), so run 15
-  did not reach sign-off
-  (runs/15_clean_signoff_west_clock.rst).
+  minutes with no overflow, and the two ECO rounds took 2 h 18 min and 53
+  min. On the final layout, `signoff run --only
+  parasitics,slack,clocks,electrical,antenna,routing,placement,crossings,macros,grid`
+  passes every check but `electrical`: setup +0.492 ns, hold +0.026 ns,
+  removal met, no slew pin, and 2 capacitance pins over at the slow corner
+  (319.3 and 314.9 fF against 300). The whole sign-off run of `make
+  signoff`, with DRC and LVS, had not ended when these figures were
+  recorded (runs/15_clean_signoff_west_clock.rst).
 * Run 12 is the last layout that went through the whole sign-off: SIGNOFF
   FAIL with 27 checks passing, DRC and LVS clean, setup and hold met, and the
   removal miss, 3 slew and 44 capacitance pins open
@@ -35,17 +36,17 @@ specification. The block is **not signed off**.
   no slew pin and one capacitance pin over (runs/14_eco_at_head.rst).
 * Run 10 is the last uninterrupted `make signoff` that reached a verdict
   (commit 225dcd7, SIGNOFF FAIL, runs/10_clean_signoff_head.rst).
-* `signoff/pending` holds no row. Run 12's rows no longer describe the
-  head's layout, and run 15 ended without the verdict that new rows must
-  match.
+* `signoff/pending` holds the one miss that run 15's final layout shows,
+  the two capacitance pins.
 * `make views` has been tried on run 14's layout only. Its pin read-back
   passes, and its timing read-back fails because OpenROAD's
   `write_timing_model` leaves out the 5% OCV derates, so the models read
   port slacks up to 0.41 ns better than the block's own timing
   (doc/integration.rst).
 
-The table gives the figures of the run named in each row. The layout
-picture is run 12's block after the ECO.
+The table gives the figures of the run named in each row. Run 15's come from
+its final layout but not from a finished sign-off run. The layout picture is
+run 12's block after the ECO.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -54,15 +55,15 @@ picture is run 12's block after the ECO.
 | Output against the model | bit for bit | all 11 bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 12, 4033d2c |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 12, 4033d2c |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 12, 4033d2c |
-| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.119 ns, met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 12, 4033d2c |
-| Hold, every corner, 50 ps uncertainty | slack at least 0 | met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 12, 4033d2c |
-| Recovery and removal | slack at least 0 | met before the ECO, removal +0.247 ns in `capture` at the fast corner (run 12 after the ECO: **-0.023 ns**, `rst_n` to the reset synchroniser) | sign-off `slack`, run 15 before the ECO, d9a8e9d |
-| Slew and capacitance | Liberty limits | **3 slew and 44 capacitance pins over** at the slow corner, 21 and 5 capacitance pins at the typical and fast corners (run 10: 97 slew, 117 capacitance; run 13's ECO round: 0 slew, 3 capacitance at the slow corner) | sign-off `electrical`, runs 12 and 13, 4033d2c |
-| Hold at the macro inputs (DR8) | slack at least 0 | +0.004 ns fast, +0.061 ns slow, 692 hold buffers | `make review-report`, run 12, 4033d2c |
-| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.350 ns and +2.084 ns | `make review-report`, run 12, 4033d2c |
-| Cells as placed | about 31,000 (the requirements' estimate) | 43,451 cells, 764,817 um2 without fill, 50.3% of the core with the macros, after the ECO of run 12; 43,171 in run 15 before the ECO. The specification (section Size) gives the breakdown by origin, at the narrowest allowed width of 14 bits | sign-off `placement`, runs 12 and 15; `make size-report` |
-| Clock pin | west edge | west edge, Metal3, at the middle of the gap between bank pairs 0 and 1; mean insertion delay 2.324 ns slow, 1.032 ns fast, port registers within -0.079 to +0.025 ns of the mean | `make floorplan-check`, `make review-report`, run 15 before the ECO, d9a8e9d |
-| SRAM read-data nets | the SRAM's 64 fF output limit | longest 49.3 um and 12.4 fF (run 14: 296.5 um, 70.4 fF) | `make review-report`, run 15 before the ECO, d9a8e9d |
+| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.492 ns, met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 15, d9a8e9d |
+| Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.026 ns at the fast corner, met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 15, d9a8e9d |
+| Recovery and removal | slack at least 0 | met in every mode, removal +0.249 ns in `capture` at the fast corner (run 12: **-0.023 ns**, `rst_n` to the reset synchroniser) | sign-off `slack`, run 15, d9a8e9d |
+| Slew and capacitance | Liberty limits | no slew pin over; **2 capacitance pins over** at the slow corner, 319.3 and 314.9 fF against 300 (run 12: 3 slew and 44 capacitance pins) | sign-off `electrical`, run 15, d9a8e9d |
+| Hold at the macro inputs (DR8) | slack at least 0 | +0.026 ns fast, +0.087 ns slow, 623 hold buffers | `make review-report`, run 15, d9a8e9d |
+| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.353 ns and +1.982 ns | `make review-report`, run 15, d9a8e9d |
+| Cells as placed | about 31,000 (the requirements' estimate) | 43,587 cells, 767,740 um2 without fill, 50.4% of the core with the macros, at the narrowest allowed width of 14 bits. The specification (section Size) gives the breakdown by origin | sign-off `placement`, `make size-report`, run 15, d9a8e9d |
+| Clock pin | west edge | west edge, Metal3, at the middle of the gap between bank pairs 0 and 1; mean insertion delay 2.322 ns slow, 1.031 ns fast, port registers within -0.087 to +0.036 ns of the mean; sign-off `clocks` passes | `make floorplan-check`, `make review-report`, run 15, d9a8e9d |
+| SRAM read-data nets | the SRAM's 64 fF output limit | longest 49.3 um and 12.4 fF (run 14: 296.5 um, 70.4 fF) | `make review-report`, run 15, d9a8e9d |
 | Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.89% | frozen at 10e0667 |
 | Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.02% | `make congestion-check`, run 15, d9a8e9d |
 | Static IR drop | at most 3% per rail | 0.192% on VDD, 0.137% on VSS, fed over the TopMetal1 pins | sign-off `ir`, run 12, 4033d2c |
@@ -71,7 +72,7 @@ picture is run 12's block after the ECO.
 | Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make scan-check`, run 15 before the ECO, d9a8e9d |
 | No shape on TopMetal2 | none | no shape | `make topmetal2-check`, run 12, 4033d2c |
 | No control output unknown after reset (Icarus) | none | none | `make reset-check`, run 12, 4033d2c |
-| Sign-off | SIGNOFF PASS at 140 MHz | no verdict in run 15 (its first ECO round took 2 h 18 min). Run 12: **SIGNOFF FAIL**, 27 checks pass, `slack` fails on the capture-mode removal miss and `electrical` is open | runs 15 and 12 |
+| Sign-off | SIGNOFF PASS at 140 MHz | run 15: no verdict recorded yet; its final layout passes `slack`, `clocks`, `antenna`, `routing` and fails `electrical` on 2 pins. Run 12: **SIGNOFF FAIL**, 27 checks pass | runs 15 and 12 |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
