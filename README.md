@@ -8,7 +8,7 @@ which 192 samples are kept: 4/3 samples per symbol. One radix-4 and radix-3
 butterfly engine does all eight passes out of eight two-port 256x32 SRAMs in
 two sets of four banks, which swap roles every block.
 
-![Routed block after the timing ECO, run 12](runs/layout.png)
+![Routed block after the timing ECO, run 15](runs/layout.png)
 
 ## Status
 
@@ -46,7 +46,8 @@ specification. The block is **not signed off**.
 
 The table gives the figures of the run named in each row. Run 15's come from
 its final layout but not from a finished sign-off run. The layout picture is
-run 12's block after the ECO.
+run 15's block after the ECO (`make layout-image`), with the clock entering
+on the west edge through the corridor between the west bank pairs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
