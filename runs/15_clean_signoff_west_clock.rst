@@ -280,9 +280,15 @@ pin on the west edge and the corridor holding only the 7 tree cells).
 The two capacitance pins are ``sg13g2_buf_1`` cells of the placement
 repair (``place13258`` and ``place12505``) in bank 3's channel, each driving
 one load about 790 um north in bank 2's channel, across macros and the
-blocked space between the east pairs, where no buffer can stand. The ECO's
-``repair_design`` did not upsize them, and why was not found. A stronger
-driver on such nets is the next fix.
+blocked space between the east pairs, where no buffer can stand. The wire
+of ``net13222`` (driven by ``place13258``) grew with each routing, 185 fF in
+sign-off's extraction of the base layout, 221 fF after round 1 and 283 fF
+after round 2, as the rounds rerouted the nets around it. Round 2 saw it
+above the 30% margin and still left ``sg13g2_buf_1`` on it, and why was not
+found. A stronger driver on such long single-load nets, set before the last
+routing, is the next fix.
+
+``runs/layout.png`` is this final layout (``make layout-image``).
 
 Not run
 -------
