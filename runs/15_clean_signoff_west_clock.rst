@@ -283,8 +283,9 @@ one load about 790 um north in bank 2's channel, across macros and the
 blocked space between the east pairs, where no buffer can stand. The wire
 of ``net13222`` (driven by ``place13258``) grew with each routing, 185 fF in
 sign-off's extraction of the base layout, 221 fF after round 1 and 283 fF
-after round 2, as the rounds rerouted the nets around it. Round 2 saw it
-above the 30% margin and still left ``sg13g2_buf_1`` on it, and why was not
+after round 2, as the rounds rerouted the nets around it. At round 2's
+input it already stood above the 30% margin (about 226 fF with its load pin,
+against 210), yet round 2 left the ``sg13g2_buf_1`` on it, and why was not
 found. A stronger driver on such long single-load nets, set before the last
 routing, is the next fix.
 
