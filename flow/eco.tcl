@@ -24,6 +24,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 global_route -start_incremental
+source $::env(PROJECT_DIR)/flow/upsize_drivers.tcl
+fdps_upsize_drivers slow
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -12,6 +12,12 @@ synth = "$flow/results/ihp-sg13g2/fdps/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/fdps/$variant/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/fdps/$variant/6_final.gds"
 
+# The kit's extra DRC rules are left out, as a release of over 10,000 cells leaves them out. On run 07's
+# layout they ran 1 hour 53 minutes of its 2 hours 2 minutes of DRC, the main rules 33 minutes; every
+# sign-off run prints that they were not run. Runs 10 and 12 ran them and passed.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fdps_func.sdc"]
