@@ -16,16 +16,23 @@ foreach inst [$block getInsts] {
 
 # REPAIRS ON EXTRACTED PARASITICS
 remove_fillers
-estimate_parasitics -placement
-foreach {corner spef} $::env(ECO_SPEFS) {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef
+proc fdps_read_parasitics {} {
+  estimate_parasitics -placement
+  foreach {corner spef} $::env(ECO_SPEFS) {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef
+  }
 }
+fdps_read_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-global_route -start_incremental
+# Stronger drivers for heavily loaded nets. A swap leaves the estimator inconsistent (EST-0104 in the next
+# repair), so the parasitics are read again after it.
 source $::env(PROJECT_DIR)/flow/upsize_drivers.tcl
-fdps_upsize_drivers slow
+if {[fdps_upsize_drivers slow] > 0} {
+  fdps_read_parasitics
+}
+global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
