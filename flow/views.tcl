@@ -34,7 +34,23 @@ foreach corner $::env(CORNERS) {
 # The port budgets count from the mean clock arrival on the built tree, as in sign-off.
 set ::clock_tree_built 1
 set mode $::env(VIEWS_MODE)
-read_sdc $::env(PROJECT_DIR)/constraints/fdps_$mode.sdc
+if {$::env(VIEWS_WRITE) eq "sdc"} {
+  read_sdc $::env(PROJECT_DIR)/constraints/fdps_$mode.sdc
+} else {
+  # The chip brings its own drivers, the clock's too, so a model is timed without the SDC's driving cells,
+  # at an ideal input transition: with them, every arc of run 15's model carried the clock port's buf_4
+  # (0.17 to 0.19 ns at the slow corner), which the top then counted a second time. set_drive 0 does not
+  # take a driving cell off. Inputs given the transitions of their drivers instead read worse against the
+  # block's own timing (outputs up to 0.12 ns off at the slow corner, against 0.05).
+  set sdc_text [read_text $::env(PROJECT_DIR)/constraints/fdps_$mode.sdc]
+  if {![regsub {\nset_driving_cell [^\n]*\n} $sdc_text "\n" sdc_text]} {
+    error "views: no set_driving_cell line in constraints/fdps_$mode.sdc"
+  }
+  set model_sdc $views/fdps_${mode}_[lindex $::env(CORNERS) 0]_model.sdc
+  replace_file $model_sdc $sdc_text
+  read_sdc $model_sdc
+  file delete $model_sdc
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -51,11 +67,68 @@ set corner $::env(CORNERS)
 set block [ord::get_db_block]
 set liberty $views/fdps_$corner.lib
 
-# The chip brings its own drivers, so the model leaves out the SDC's driving cells.
-set_drive 0 [all_inputs]
+# OCV. write_timing_model leaves out set_timing_derate: on run 14 a model written without it read port slacks
+# up to 0.41 ns better than the block's own timing at the slow corner. The SDC's derates therefore go into the
+# delays themselves. The session's delays are written as SDF, each early (min) delay of a cell or a net scaled
+# by the SDC's early derate for cells or nets and each late (max) one by the late derate, and read back as
+# annotations. The derates are then taken off, so that nothing counts twice.
+set sdc_text [read_text $::env(PROJECT_DIR)/constraints/fdps_$mode.sdc]
+set derate [dict create]
+foreach side {early late} {
+  foreach kind {cell_delay net_delay} {
+    if {![regexp "\nset_timing_derate -$side -$kind (\[0-9.\]+)\n" $sdc_text -> factor]} {
+      error "views: no set_timing_derate -$side -$kind in constraints/fdps_$mode.sdc"
+    }
+    dict set derate $side,$kind $factor
+  }
+}
 
-# write_timing_model ignores the SDC's derates and times each port against one clock arrival, so the model has
-# no OCV. The read-back in views-check measures what that leaves out.
+# Scales each (min:typ:max) or (min::max) triple on an SDF line by the early and late factors
+proc derate_triples {line early late} {
+  set result ""
+  set start 0
+  while {[regexp -indices -start $start {\(([-0-9.eE]*):([-0-9.eE]*):([-0-9.eE]*)\)} $line match min typ max]} {
+    append result [string range $line $start [expr {[lindex $match 0] - 1}]]
+    set values {}
+    foreach range [list $min $typ $max] factor [list $early "" $late] {
+      set value [string range $line {*}$range]
+      if {$value ne "" && $factor ne ""} {
+        set value [format %.6f [expr {$value * $factor}]]
+      }
+      lappend values $value
+    }
+    append result "([join $values :])"
+    set start [expr {[lindex $match 1] + 1}]
+  }
+  return "$result[string range $line $start end]"
+}
+
+set sdf_raw $views/fdps_$corner.raw.sdf
+set sdf $views/fdps_$corner.derated.sdf
+write_sdf -scene $corner -digits 6 -no_timestamp -no_version $sdf_raw
+set input [open $sdf_raw]
+set output [open $sdf w]
+set scaled 0
+while {[gets $input line] >= 0} {
+  if {[string match "*(IOPATH *" $line]} {
+    set line [derate_triples $line [dict get $derate early,cell_delay] [dict get $derate late,cell_delay]]
+    incr scaled
+  } elseif {[string match "*(INTERCONNECT *" $line]} {
+    set line [derate_triples $line [dict get $derate early,net_delay] [dict get $derate late,net_delay]]
+    incr scaled
+  }
+  puts $output $line
+}
+close $input
+close $output
+if {$scaled == 0} {
+  error "views: no IOPATH or INTERCONNECT delay in the SDF written by write_sdf"
+}
+utl::info FLW 998 "views: $scaled SDF delay lines scaled by the derates [dict values $derate]"
+read_sdf -scene $corner $sdf
+file delete $sdf_raw $sdf
+unset_timing_derate
+
 write_timing_model -library_name fdps_$corner -cell_name fdps $liberty
 
 # Case analysis holds test_mode and scan_en in function, so the function model has no arc on them. Their arcs

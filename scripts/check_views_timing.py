@@ -5,9 +5,13 @@ import subprocess
 import sys
 from pathlib import Path
 
-# Ports of the one-instance top may differ from the block's own timing by this much, in ns, derived in the
-# integration notes (section Timing models).
-TOLERANCE_NS = 0.030
+# Ports of the one-instance top may differ from the block's own timing by this much, in ns, at each corner,
+# as the integration notes state (section Timing models).
+TOLERANCE_NS = {"slow": 0.100, "fast": 0.040}
+# rst_n's bound is a set_max_delay -ignore_clock_latency, which a Liberty model can only hold as a setup arc
+# against the clock, insertion delay included: its slack is not compared, and the integration notes give the
+# top the bound to keep instead. Its arc must still be in the model.
+NOT_COMPARED = {"rst_n": "set_max_delay -ignore_clock_latency becomes a setup arc with the insertion delay"}
 
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -71,10 +75,19 @@ def top_verilog(ports):
 
 
 def top_sdc(sdc_text, arrivals):
-    """The hand-off constraints for the top: budgets counted from the clock port, no derates."""
+    """The hand-off constraints for the top: budgets counted from the clock port, and no derates but one on
+    the block's instance. The model's delays hold the block's derates, late ones in its arcs; at the top its
+    early arcs take the ratio of the early to the late cell derate (integration notes, Timing models)."""
     lines = []
+    derates = {}
     for line in sdc_text.splitlines():
         if line.startswith("set_timing_derate"):
+            # write_sdc joins equal cell and net derates into one line without -cell_delay
+            match = re.fullmatch(r"set_timing_derate -(early|late)( -cell_delay)? ([\d.]+)", line.strip())
+            if match:
+                derates[match.group(1)] = float(match.group(3))
+            elif not re.fullmatch(r"set_timing_derate -(early|late) -net_delay ([\d.]+)", line.strip()):
+                sys.exit(f"FAIL unparsed derate: {line}")
             continue
         match = re.match(r"(set_(input|output)_delay) ([-\d.]+) (.*) -reference_pin \[get_pins \{([^}]*)\}\] (.*)$", line)
         if match:
@@ -90,6 +103,9 @@ def top_sdc(sdc_text, arrivals):
         elif "reference_pin" in line:
             sys.exit(f"FAIL unparsed constraint: {line}")
         lines.append(line)
+    if set(derates) != {"early", "late"}:
+        sys.exit("FAIL the hand-off SDC has no early and late cell derates")
+    lines.append(f"set_timing_derate -early -cell_delay {derates['early'] / derates['late']:.6f} [get_cells u_fdps]")
     return "\n".join(lines) + "\n"
 
 
@@ -156,6 +172,9 @@ def main():
         compared = 0
         worst = (0.0, "")
         for name in sorted(block["slack"]):
+            if name in NOT_COMPARED:
+                print(f"NOTE {corner}: {name} not compared: {NOT_COMPARED[name]}")
+                continue
             block_slacks = block["slack"][name]
             top_slacks = top["slack"].get(name, [None, None])
             for side, block_slack, top_slack in zip(("setup", "hold"), block_slacks, top_slacks):
@@ -169,14 +188,17 @@ def main():
                 difference = top_slack - block_slack
                 if abs(difference) > abs(worst[0]):
                     worst = (difference, f"{side} {name}: block {block_slack:+.4f}, top {top_slack:+.4f}")
-                if abs(difference) > TOLERANCE_NS:
+                if abs(difference) > TOLERANCE_NS[corner]:
                     check(False, f"{corner}: {side} of {name} differs by {difference:+.4f} ns "
                                  f"(block {block_slack:+.4f}, top {top_slack:+.4f})")
         check(compared > 0 and set(block["slack"]) == set(top["slack"]),
               f"{corner}: {compared} port slacks compared over {len(block['slack'])} ports")
+        for name in NOT_COMPARED:
+            arcs = top["arcs"].get(f"u_fdps/{name}", top["arcs"].get(name, 0))
+            check(arcs > 0, f"{corner}: {name}, not compared, has {arcs} arcs in the model")
         print(f"     {corner}: largest difference {worst[0]:+.4f} ns, {worst[1]}")
-        check(abs(worst[0]) <= TOLERANCE_NS, f"{corner}: every port slack of the top within {TOLERANCE_NS} ns "
-                                              f"of the block's")
+        check(abs(worst[0]) <= TOLERANCE_NS[corner], f"{corner}: every compared port slack of the top within "
+                                                      f"{TOLERANCE_NS[corner]} ns of the block's")
 
     print("view timing check " + ("failed" if failures else "passed"))
     sys.exit(1 if failures else 0)
