@@ -79,9 +79,11 @@ eco:
 	$(call eco_round,base,eco1)
 	$(call eco_round,eco1,eco)
 
-# Small picture of the final layout, signal routing shown
+# Small picture of the final layout, cells and macros without wires, written to runs/layout.png in 16 colours
+# (ImageMagick's convert)
 layout-image:
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image_final.tcl RUN_LOG_NAME_STEM=6_image
+	convert $(FLOW_WORK)/reports/ihp-sg13g2/fdps/$(FINAL_VARIANT)/6_final_small.png -colors 16 PNG8:runs/layout.png
 
 # Slack of the review findings DR7 and DR8, clock arrivals and the SRAM pin nets on the final layout, in one
 # session a corner. REVIEW_SPEF_DIR names sign-off's extraction (its parasitics folder, one file a corner);

@@ -170,3 +170,13 @@ without fill.
      - 0 (router)
      - 767,740
      - ``15_clean_signoff_west_clock.rst``
+   * - 16
+     - cd6bfd5
+     - make signoff from a clean checkout, uninterrupted: GDS, two ECO rounds, whole sign-off (SIGNOFF FAIL on 6 slew pins)
+     - +0.585 (sign-off)
+     - 0 (sign-off)
+     - +0.025 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 769,260
+     - ``16_clean_signoff_driver_swap.rst``

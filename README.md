@@ -8,7 +8,7 @@ which 192 samples are kept: 4/3 samples per symbol. One radix-4 and radix-3
 butterfly engine does all eight passes out of eight two-port 256x32 SRAMs in
 two sets of four banks, which swap roles every block.
 
-![Routed block after the timing ECO, run 15](runs/layout.png)
+![Cells and macros of the final layout, run 16](runs/layout.png)
 
 ## Status
 
@@ -16,64 +16,56 @@ The RTL is frozen at commit 5b5af20, and the outline (2237.76 x 1398.60 um,
 45.89% starting utilisation) and the north pin order are written into the
 specification. The block is **not signed off**.
 
-* Run 15 is `make signoff` from a clean checkout of commit d9a8e9d. That
-  commit puts `clk_core` back on the west edge, with a corridor of six rows
-  between the west bank pairs for the clock tree's trunk, places every SRAM
-  read-data register under its pin, and repairs capture mode's removal check
-  at the reset synchroniser in the flow. The flow reached the GDS in 100
-  minutes with no overflow, and the two ECO rounds took 2 h 18 min and 53
-  min. On the final layout, `signoff run --only
-  parasitics,slack,clocks,electrical,antenna,routing,placement,crossings,macros,grid`
-  passes every check but `electrical`: setup +0.492 ns, hold +0.026 ns,
-  removal met, no slew pin, and 2 capacitance pins over at the slow corner
-  (319.3 and 314.9 fF against 300). The whole sign-off run of `make
-  signoff`, with DRC and LVS, had not ended when these figures were
-  recorded (runs/15_clean_signoff_west_clock.rst).
-* Run 12 is the last layout that went through the whole sign-off: SIGNOFF
-  FAIL with 27 checks passing, DRC and LVS clean, setup and hold met, and the
-  removal miss, 3 slew and 44 capacitance pins open
-  (runs/12_matched_estimates_eco.rst). Run 14 repeated its ECO with margins:
-  no slew pin and one capacitance pin over (runs/14_eco_at_head.rst).
-* Run 10 is the last uninterrupted `make signoff` that reached a verdict
-  (commit 225dcd7, SIGNOFF FAIL, runs/10_clean_signoff_head.rst).
-* `signoff/pending` holds the one miss that run 15's final layout shows,
-  the two capacitance pins.
-* `make views` has been tried on run 14's layout only. Its pin read-back
-  passes, and its timing read-back fails because OpenROAD's
-  `write_timing_model` leaves out the 5% OCV derates, so the models read
-  port slacks up to 0.41 ns better than the block's own timing
-  (doc/integration.rst).
+* Run 16 is `make signoff NUM_CORES=8` from a clean checkout of commit
+  cd6bfd5, run once from start to end with nothing done by hand (4 h 13 min:
+  flow 99 min, ECO 2 h 5 min, sign-off 17 min). It ends **SIGNOFF FAIL**: 28
+  checks pass, among them slack (setup +0.585 ns, hold +0.025 ns), DRC, LVS,
+  antenna, routing, clocks and IR, and `electrical` fails on **6 pins over
+  the slew limit** at the slow corner: two weak gates whose ECO repeaters
+  stand by their loads (2.571 ns against 2.507) and two SRAM data inputs at
+  the end of long nets (0.622 ns against 0.595). Run 15's capacitance misses
+  are closed. The own checks pass (runs/16_clean_signoff_driver_swap.rst).
+* An ECO step that buffers such drivers and pins was committed after the
+  run (`flow/upsize_drivers.tcl`); it has been tried on run 16's layouts
+  only, not in a whole run.
+* `signoff/pending` lists run 16's slew miss, the only check that fails.
+* `make views` at the head, on run 16's final layout, is in the run record.
+  The views are not yet committed, and release 1.0 is not made: both wait
+  for a `make signoff` that ends in SIGNOFF PASS.
+* The sign-off run leaves out the kit's extra DRC rules, as a release of over
+  10,000 cells does (1 h 53 min of DRC on this die); runs 10 and 12 ran them
+  and passed.
 
-The table gives the figures of the run named in each row. Run 15's come from
-its final layout but not from a finished sign-off run. The layout picture is
-run 15's block after the ECO (`make layout-image`), with the clock entering
-on the west edge through the corridor between the west bank pairs.
+The table gives the figures of run 16 unless a row names another run. The
+layout picture is run 16's final layout (`make layout-image`): the eight
+SRAMs, the channels between them, and the cells of the band and the
+channels.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Block period, input always valid | at most 640 cycles | 567 cycles | sign-off `bench`, run 12, 4033d2c |
-| Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | sign-off `bench`, run 12, 4033d2c |
-| Output against the model | bit for bit | all 11 bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 12, 4033d2c |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 12, 4033d2c |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 12, 4033d2c |
-| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.492 ns, met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 15, d9a8e9d |
-| Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.026 ns at the fast corner, met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 15, d9a8e9d |
-| Recovery and removal | slack at least 0 | met in every mode, removal +0.249 ns in `capture` at the fast corner (run 12: **-0.023 ns**, `rst_n` to the reset synchroniser) | sign-off `slack`, run 15, d9a8e9d |
-| Slew and capacitance | Liberty limits | no slew pin over; **2 capacitance pins over** at the slow corner, 319.3 and 314.9 fF against 300 (run 12: 3 slew and 44 capacitance pins) | sign-off `electrical`, run 15, d9a8e9d |
-| Hold at the macro inputs (DR8) | slack at least 0 | +0.026 ns fast, +0.087 ns slow, 623 hold buffers | `make review-report`, run 15, d9a8e9d |
-| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.353 ns and +1.982 ns | `make review-report`, run 15, d9a8e9d |
-| Cells as placed | about 31,000 (the requirements' estimate) | 43,587 cells, 767,740 um2 without fill, 50.4% of the core with the macros, at the narrowest allowed width of 14 bits. The specification (section Size) gives the breakdown by origin | sign-off `placement`, `make size-report`, run 15, d9a8e9d |
-| Clock pin | west edge | west edge, Metal3, at the middle of the gap between bank pairs 0 and 1; mean insertion delay 2.322 ns slow, 1.031 ns fast, port registers within -0.087 to +0.036 ns of the mean; sign-off `clocks` passes | `make floorplan-check`, `make review-report`, run 15, d9a8e9d |
-| SRAM read-data nets | the SRAM's 64 fF output limit | longest 49.3 um and 12.4 fF (run 14: 296.5 um, 70.4 fF) | `make review-report`, run 15, d9a8e9d |
+| Block period, input always valid | at most 640 cycles | 567 cycles | sign-off `bench`, run 16, cd6bfd5 |
+| Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | sign-off `bench`, run 16, cd6bfd5 |
+| Output against the model | bit for bit | all bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 16, cd6bfd5 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 16, cd6bfd5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 16, cd6bfd5 |
+| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.585 ns, met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 16, cd6bfd5 |
+| Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.025 ns at the fast corner, met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 16, cd6bfd5 |
+| Recovery and removal | slack at least 0 | met in every mode | sign-off `slack`, run 16, cd6bfd5 |
+| Slew and capacitance | Liberty limits | **6 slew pins over** at the slow corner (2.571 ns against 2.507 at worst; 0.622 ns against 0.595 at an SRAM input); no capacitance pin over (run 15: 2 over) | sign-off `electrical`, run 16, cd6bfd5 |
+| Hold at the macro inputs (DR8) | slack at least 0 | +0.025 ns fast, +0.090 ns slow, 644 hold cells | `make review-report`, run 16, cd6bfd5 |
+| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.273 ns and +1.976 ns | `make review-report`, run 16, cd6bfd5 |
+| Cells as placed | about 31,000 (the requirements' estimate) | 43,608 cells, 769,260 um2 without fill, 50.5% of the core with the macros, at the narrowest allowed width of 14 bits. The specification (section Size) gives the breakdown by origin | sign-off `placement`, `make size-report`, run 16, cd6bfd5 |
+| Clock pin | west edge | west edge, Metal3, at the middle of the gap between bank pairs 0 and 1; mean insertion delay 2.333 ns slow, 1.035 ns fast, port registers within -0.071 to +0.035 ns of the mean; sign-off `clocks` passes | `make checks`, `make review-report`, run 16, cd6bfd5 |
+| SRAM read-data nets | the SRAM's 64 fF output limit | longest 49.3 um and 12.4 fF | `make review-report`, run 16, cd6bfd5 |
 | Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.89% | frozen at 10e0667 |
-| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.02% | `make congestion-check`, run 15, d9a8e9d |
-| Static IR drop | at most 3% per rail | 0.192% on VDD, 0.137% on VSS, fed over the TopMetal1 pins | sign-off `ir`, run 12, 4033d2c |
-| DRC, LVS, antennas, routing | clean | clean (the kit's DRC decks took 7,769 s) | sign-off `drc`, `lvs`, `antenna`, `routing`, run 12, 4033d2c |
-| Power at 140 MHz on the workload | none set | 113.5 mW | sign-off `power`, run 12, 4033d2c |
-| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make scan-check`, run 15 before the ECO, d9a8e9d |
-| No shape on TopMetal2 | none | no shape | `make topmetal2-check`, run 12, 4033d2c |
-| No control output unknown after reset (Icarus) | none | none | `make reset-check`, run 12, 4033d2c |
-| Sign-off | SIGNOFF PASS at 140 MHz | run 15: no verdict recorded yet; its final layout passes `slack`, `clocks`, `antenna`, `routing` and fails `electrical` on 2 pins. Run 12: **SIGNOFF FAIL**, 27 checks pass | runs 15 and 12 |
+| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.02% | `make checks`, run 16, cd6bfd5 |
+| Static IR drop | at most 3% per rail | 0.164% (1.97 mV), fed over the TopMetal1 pins | sign-off `ir`, run 16, cd6bfd5 |
+| DRC, LVS, antennas, routing | clean | clean; the kit's main DRC rules (976 s), not its extra rules | sign-off `drc`, `lvs`, `antenna`, `routing`, run 16, cd6bfd5 |
+| Power at 140 MHz on the workload | none set | 113.8 mW | sign-off `power`, run 16, cd6bfd5 |
+| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make checks`, run 16, cd6bfd5 |
+| No shape on TopMetal2 | none | no shape | `make checks`, run 16, cd6bfd5 |
+| No control output unknown after reset (Icarus) | none | none | `make checks`, run 16, cd6bfd5 |
+| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL**, 28 checks pass, `electrical` fails on 6 slew pins | run 16, cd6bfd5 |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
