@@ -26,10 +26,13 @@ fdps_read_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-# Stronger drivers for heavily loaded nets. A swap leaves the estimator inconsistent (EST-0104 in the next
-# repair), so the parasitics are read again after it.
+# Stronger drivers for heavily loaded nets, and a buffer at each weak driver of a long net. An edit leaves
+# the estimator inconsistent (EST-0104 in the next repair), so the parasitics are read again after it.
 source $::env(PROJECT_DIR)/flow/upsize_drivers.tcl
 if {[fdps_upsize_drivers slow] > 0} {
+  fdps_read_parasitics
+}
+if {[fdps_buffer_slow_drivers slow] > 0} {
   fdps_read_parasitics
 }
 global_route -start_incremental

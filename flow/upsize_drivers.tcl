@@ -72,3 +72,98 @@ proc fdps_upsize_drivers {corner} {
   utl::info FLW 996 "upsize_drivers: $listed outputs read at $corner, down to a slack of $last_slack pF; $swapped drivers swapped."
   return $swapped
 }
+
+# A buffer at each weak driver of a long net, and before each macro input at the end of one, sourced by the
+# timing ECO after the step above.
+#
+# The base layout of runs 15 and 16 (the same layout) has sg13g2_o21ai_1 gates in the band that drive address
+# registers by the macros over about 500 um: 0.19 to 0.23 pF extracted, slew 3.4 to 4.1 ns against 2.507 at
+# the slow corner. In ECO round 1 repair_design buffered such nets with a repeater by the loads (_56679_ at
+# 1524, 576 um drove wire15395 at 1681, 308, slew 3.20 ns), so the gate still drove most of the wire; why it
+# placed them there was not found. After both rounds run 16 kept 6 pins over: four on two such nets (2.571 ns
+# at worst) and two SRAM data inputs at the end of 0.14 to 0.26 pF of wire (B_DIN[17] of bank 3 set 0, 0.622
+# ns against the macro's 0.595). This step reads the slew that the extraction gives each pin at the slow
+# corner. Where a pin is over 80% of its limit, a sg13g2_buf_4 goes at the driver of its net if that driver
+# is a logic gate, so that the gate drives only a stub, and otherwise, for a macro input, just before the
+# input, so that the long wire ends on a cell input, whose limit is 2.507 ns. Buffers and inverters of drive
+# 1 and 2 are left to the step above. Repair runs after this step.
+proc fdps_buffer_slow_drivers {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 200000 -scenes $corner -digits 4
+  set report [sta::redirect_string_end]
+  set after_driver [dict create]
+  set before_load [dict create]
+  set listed 0
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line]
+        || [string match "---*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)(\s+\((VIOLATED|MET)\))?$} $line -> pin limit slew slack]} {
+      utl::error FLW 983 "buffer_slow_drivers: unparsed line of report_check_types: '$line'"
+    }
+    incr listed
+    set last_slack $slack
+    if {[string first "/" $pin] < 0 || $limit <= 0 || $slew <= 0.8 * $limit} {
+      continue
+    }
+    set sta_pin [sta::find_pin $pin]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+      utl::error FLW 984 "buffer_slow_drivers: no pin $pin"
+    }
+    set sta_net [get_nets -of_objects $sta_pin]
+    set db_net [sta::sta_to_db_net $sta_net]
+    if {[$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      # driven by a port of the block
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    set weak_logic [expr {![regexp {^sg13g2_(buf|inv)_} $driver_master] && ![$driver_inst isBlock]}]
+    set load_inst [sta::sta_to_db_inst [$sta_pin instance]]
+    if {$weak_logic} {
+      dict set after_driver [$db_net getName] [list $sta_net $driver_inst "$pin $slew ns against $limit"]
+    } elseif {[get_property $sta_pin direction] eq "input" && [$load_inst isBlock]} {
+      dict set before_load $pin [list $sta_pin $load_inst "$slew ns against $limit"]
+    }
+  }
+  if {$listed == 0 || $last_slack <= 0.6} {
+    utl::error FLW 985 "buffer_slow_drivers: the report ends short of a slack of 0.6 ns"
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {name entry} $after_driver {
+    lassign $entry sta_net inst why
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    utl::info FLW 986 "buffer_slow_drivers: [$inst getName] ([[$inst getMaster] getName]) drives $name, $why: sg13g2_buf_4 after it at ($x, $y)"
+    insert_buffer -net $sta_net -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name fdps_slew -net_name fdps_slew_net
+    incr count
+  }
+  dict for {pin entry} $before_load {
+    lassign $entry sta_pin inst why
+    set db_iterm [sta::sta_to_db_pin $sta_pin]
+    set box [$db_iterm getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    utl::info FLW 988 "buffer_slow_drivers: $pin, $why: sg13g2_buf_4 before it at ($x, $y)"
+    insert_buffer -load_pins $sta_pin -buffer_cell sg13g2_buf_4 -location [list $x $y] -buffer_name fdps_slew \
+      -net_name fdps_slew_net
+    incr count
+  }
+  utl::info FLW 987 "buffer_slow_drivers: $listed pins read at $corner; $count buffers inserted."
+  return $count
+}
