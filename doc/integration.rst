@@ -37,9 +37,13 @@ equal to the rebuilt ones.
      - ``fdps_north_pins.csv``
      - Pin, layer and position of every north pin, as recorded at freeze
 
-The figures below come from run 14, the ECO of the routed block at commit
-ba252d0, unless another run is named. They will be replaced by those of the
-final run.
+The figures below come from run 16, ``make signoff`` from a clean checkout
+of commit cd6bfd5, unless another run is named. Its views were
+written again on the same final layout by ``make views`` with the views
+script of commit 25e0590.
+Run 16 is not signed off: 6 pins miss the slew limit at the slow corner
+(runs/16_clean_signoff_driver_swap.rst), so these views are not yet the
+release's.
 
 Outline and placement
 ---------------------
@@ -85,9 +89,8 @@ wide and 1 um deep. ``clk_core`` is on Metal3, 1 um deep and 0.20 um tall.
 The north order and positions are those of the specification (section
 Floorplan, North pin order), and ``fdps_north_pins.csv`` gives each pin's
 exact position. The positions of the other pins are taken from the LEF.
-In run 14 ``clk_core`` still sits on the south edge, 57 um west of the
-band's middle. It moves to the west edge in the final floorplan, and the
-notes describe that placement.
+``clk_core`` enters on the west edge at the middle of the gap between bank
+pairs 0 and 1, where a corridor of six rows carries the clock tree's trunk.
 
 Power
 -----
@@ -110,14 +113,14 @@ holds for the top's straps and rings over the block as well as elsewhere.
      - Value
      - Run, check
    * - Power at 140 MHz on the workload
-     - 113.5 mW (estimate)
-     - run 12, sign-off ``power``
+     - 113.8 mW (estimate)
+     - run 16, sign-off ``power``
    * - Static IR drop, fed over the TopMetal1 pins
-     - 0.192% on VDD, 0.137% on VSS (estimate)
-     - run 12, sign-off ``ir``
+     - 0.164%, 1.97 mV (estimate)
+     - run 16, sign-off ``ir``
    * - Leakage in the timing models
-     - 58.2 uW slow (estimate)
-     - run 14, ``make views``
+     - 58.4 uW slow, 27.4 uW fast (estimate)
+     - run 16, ``make views``
 
 The figures are estimates because the SRAMs enter them through their
 Liberty models and LEF abstracts, whose internal grid the drop analysis does
@@ -133,22 +136,25 @@ of ``sg13g2_buf_16`` built for 7.14 ns. Three clock gates
 memory set. ``test_mode`` high forces all three open, so every flop and
 macro sees every edge during scan test.
 
-The insertion delay from the pin to the registers, with the block's 5% OCV
-derates and a ``sg13g2_buf_4`` driving the pin, was measured on run 14.
+The insertion delay from the pin to the clock pins, late rising edge with
+the block's 5% OCV derates and a ``sg13g2_buf_4`` driving the pin, on the
+sign-off extraction (``make review-report``, run 16):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Arrival at the register nearest the mean (early, late)
-     - Shortest and longest path in the model, without OCV
+     - Registers: shortest, mean, longest
+     - SRAM clock pins: shortest, mean, longest
    * - Slow, 1.08 V, 125 C
-     - 2.09 ns, 2.31 ns
-     - 1.66 ns, 2.64 ns
+     - 2.121, 2.333, 2.897 ns
+     - 1.874, 1.945, 1.994 ns
    * - Fast, 1.32 V, -40 C
-     - 0.93 ns, 1.03 ns
-     - 0.75 ns, 1.23 ns
+     - 0.939, 1.035, 1.349 ns
+     - 0.841, 0.889, 0.929 ns
 
+The registers of the ports lie within -0.071 to +0.035 ns of the mean at the
+slow corner and -0.039 to +0.023 ns at the fast one.
 The port budgets count from the mean arrival, so the top sees the block's
 ports as if they were clocked that much after its own edge at the pin.
 
@@ -227,7 +233,7 @@ and both ends of every chain lie near the south edge.
    * - 1, 3, 4, 6, 7
      - 709 each
 
-The lengths are those that ``make scan-check`` traced and shifted on run 12.
+The lengths are those that ``make scan-check`` traced and shifted on run 16.
 Chains shift at 25 MHz with ``test_mode``, ``scan_en`` and ``rst_n`` high.
 Capture runs at 25 MHz with ``test_mode`` high and ``scan_en`` low. In
 function both ``test_mode`` and ``scan_en`` must be held low.
@@ -271,7 +277,8 @@ Liberty model holds that only as a setup arc against ``clk_core`` that
 contains the insertion delay, which makes the bound about 2 ns too easy at
 the slow corner. The top must keep the bound itself: its own delay to the
 ``rst_n`` pin plus the block's delay from the pin to the synchroniser must
-stay within one period.
+stay within one period. The block takes 1.08 ns of the 7.14 ns at the slow
+corner and 0.44 ns at the fast corner, its setup included (run 16).
 
 ``make views`` reads the views back in a top that holds the block as its one
 instance, from the LEF and each Liberty model, timed with ``fdps_func.sdc``
@@ -288,11 +295,11 @@ pins compares the LEF with the GDS and the north order with the
 specification. The timing check was seen to fail on a model whose arcs at
 ``m_axis_tvalid`` were made 60 ps slower (-0.067 ns at the fast corner).
 
-On run 15's final layout, with the models written as above, the top read
-the port slacks as follows (top less block, 214 input and 139 output slacks
-at each corner). The fast corner, where hold is judged, is within 28 ps; at
-the slow corner the top reads input hold up to 0.087 ns better than the
-block does.
+On run 16's final layout the top read the port slacks as follows (top less
+block, 214 input and 139 output slacks at each corner), and the check
+passed; on run 15's layout the ranges were the same within 2 ps. The fast
+corner, where hold is judged, is within 28 ps; at the slow corner the top
+reads input hold up to 0.088 ns better than the block does.
 
 .. list-table::
    :header-rows: 1
@@ -303,15 +310,15 @@ block does.
      - Output setup
      - Output hold
    * - Slow
-     - -0.054 to -0.027 ns
-     - +0.069 to +0.087 ns
-     - -0.005 to +0.051 ns
+     - -0.053 to -0.028 ns
+     - +0.069 to +0.088 ns
+     - -0.004 to +0.052 ns
      - -0.035 to +0.010 ns
    * - Fast
-     - -0.001 to +0.004 ns
+     - +0.000 to +0.004 ns
      - +0.005 to +0.011 ns
      - -0.028 to -0.005 ns
-     - +0.008 to +0.027 ns
+     - +0.009 to +0.027 ns
 
 The models written before the derates were annotated (run 14) read input
 setup up to 0.407 ns and output hold up to 0.407 ns better than the block at

@@ -219,3 +219,23 @@ was changed after the run was started (commit 25e0590: OCV derates put into
 the model's delays, no driving cells, ``rst_n`` compared by its arc only);
 ``make views`` at the head on run 16's final layout is recorded under "Views
 at the head" below.
+
+Views at the head
+-----------------
+
+``make views`` with the views script of 25e0590, on run 16's final layout
+and sign-off extraction (``VIEWS_PARASITICS`` set to the run's
+``build/signoff/fdps/parasitics``), passed its read-back:
+
+.. code-block:: text
+
+   view pin check passed
+   NOTE slow: rst_n not compared: set_max_delay -ignore_clock_latency becomes a setup arc with the insertion delay
+        slow: largest difference +0.0877 ns, hold s_axis_tdata[9]: block +0.3304, top +0.4181
+   PASS slow: every compared port slack of the top within 0.1 ns of the block's
+        fast: largest difference -0.0277 ns, setup bist_dout_a[1]: block +2.9761, top +2.9484
+   PASS fast: every compared port slack of the top within 0.04 ns of the block's
+   view timing check passed
+
+The ranges by port kind are in doc/integration.rst (section Timing models).
+The views are not committed: they wait for a run that is signed off.
