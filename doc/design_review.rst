@@ -6,19 +6,20 @@ and worked from the requirements and the plan alone. They worked concrete
 cases through it and reported only faults that they could show. A second
 reading of the plan added three more cases (R1 to R3), and a reading of the
 routed layout seven more (C1 to C7). The table keeps every
-fault that held, its fix, and the test or run that covers it. Whether each
-test or run has passed on the current design is kept in the README's status
-table and in runs/.
+fault that held, its fix, the test or run that covers it, and its result in
+run 16, the last ``make signoff`` from a clean checkout (commit cd6bfd5,
+SIGNOFF FAIL on 6 slew pins), unless another run is named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 26 8 24 20 16
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result at run 16 (cd6bfd5)
    * - DR1
      - Dropping the first 64 samples keeps the wrapped ends of the zero-phase
        response: 24 to 9.7 dB SNR at n = 252 to 255 against a long-block
@@ -27,6 +28,7 @@ table and in runs/.
      - Keep n = 32 to 223, dropping 32 samples at each end.
      - Model test of the block method against one long-block reference, with
        an SNR floor at every kept position. Bit-exact bench comparison.
+     - Passes: model tests (CI at 25e0590) and every bench run bit for bit.
    * - DR2
      - With the input always valid, a block waits about 440 cycles for the
        engine, so its latency nears 1,000 cycles.
@@ -35,6 +37,7 @@ table and in runs/.
        swap can be taken at once.
      - Bench runs ``workload`` (figure ``latency_cycles``) and ``rated``, both
        at most 700.
+     - Met: latency 575 cycles in ``workload`` and ``rated``.
    * - DR3
      - BIST_EN registered once reaches the macros while functional commands
        are still in flight. BIST during initialisation, and a reset released
@@ -46,6 +49,7 @@ table and in runs/.
      - Assertion of the datasheet rule at every macro. Bench run ``bist``:
        entry during initialisation and in mid-traffic, then reset and a
        checked block.
+     - Passes: the assertions and bench run ``bist``.
    * - DR4
      - A table copy issued one cycle before a packet's first beat lands after
        it and restores the old weights.
@@ -54,6 +58,7 @@ table and in runs/.
        packet write. Copies skip flagged weights.
      - Bench runs ``packet_offsets`` (a packet at every cycle offset across
        pass X) and ``short_packet``.
+     - Passes: ``packet_offsets`` and ``short_packet``.
    * - DR5
      - Three plain complex multipliers and eight real ones use about 29,800
        cells before any flip-flop.
@@ -61,6 +66,7 @@ table and in runs/.
      - Four real weight multipliers shared over the two cycles of pass X, and
        three-product complex multipliers.
      - Cell counts at first synthesis and first placement in the run records.
+     - 33,978 logic cells synthesised, 43,608 placed (``make size-report``).
    * - DR6
      - Sizing at synthesis lands about 15% over when placed, and sizing the
        core before scan gives 47.7% utilisation.
@@ -68,6 +74,7 @@ table and in runs/.
      - Count at synthesis and at placement. Size the core from the netlist
        that the floorplan sees, scan flops included.
      - Floorplan check in CI (utilisation), cell counts in the run records.
+     - Floorplan check passes (CI at 25e0590); 50.5% of the core used.
    * - DR7
      - B_DOUT registered only at the south edge misses setup by about 0.8 ns
        on BIST read-back.
@@ -75,6 +82,7 @@ table and in runs/.
      - Register every B_DOUT pin at the macro, as for A_DOUT.
      - Setup of the read-back paths at the slow corner in the placed timing
        report.
+     - Met: +1.273 ns and +1.976 ns.
    * - DR8
      - The slow corner asks for 0.95 to 1.38 ns of hold at the macro inputs,
        and short or BIST paths arrive too early.
@@ -82,17 +90,20 @@ table and in runs/.
      - Budget hold delay at every macro input, or clock the macros early.
      - Hold at the macro pins at both corners after the clock tree, with the
        count of hold cells.
+     - Met: +0.025 ns fast, +0.090 ns slow, 644 hold cells.
    * - DR9
      - All seven passes drain their pipelines, and pass X is deeper, so a
        block takes about 555 cycles.
      - low
      - Schedule recounted. Both targets still hold.
      - Figures ``block_cycles`` and ``latency_cycles`` of the workload run.
+     - Met: 567 and 575 cycles.
    * - DR10
      - A 14-bit twiddle with 13 fraction bits cannot hold +1 or +j.
      - low
      - Twiddles carry 12 fraction bits, so every quarter turn is exact.
      - Model test of the table at W0 and the quarter turns.
+     - Passes: model test (CI at 25e0590).
    * - R1
      - Eight passes that each divide by 4 leave a full-scale constant input at
        96 of 32767 at the output, so the output saturation can never act.
@@ -100,6 +111,7 @@ table and in runs/.
      - The output stage shifts left by 24 - W bits before it saturates.
      - Model test of the output level against an unscaled floating-point
        filter. Bench run ``stalls`` with full-scale inputs that saturate.
+     - Passes: model test (CI at 25e0590) and ``stalls``.
    * - R2
      - With one flag per table word, a short packet of bins 0 to 63 flags
        words that also hold bins 64 to 127, so their new weights are dropped
@@ -111,6 +123,7 @@ table and in runs/.
        packet while the two sets differ, then short packets in consecutive
        blocks. Bench run ``split_packet``, with packets split across a block
        boundary and ending on an even beat.
+     - Passes: ``short_packet`` and ``split_packet``.
    * - R3
      - A BIST command sent with the first or last edge of ``bist_en`` reaches
        its macro in the cycle after BIST_EN rises or just before it falls.
@@ -119,6 +132,7 @@ table and in runs/.
        one edge after BIST_EN. BIST_EN falls two edges after the last command.
      - Assertion of the datasheet rule at every macro. Bench run ``bist`` with
        commands at the first and last edges of ``bist_en``.
+     - Passes: the assertions and ``bist``.
 
    * - C1
      - The clock pin stood on the south edge, against the requirements' west
@@ -132,6 +146,7 @@ table and in runs/.
        layout in ``make checks``), seen to fail on run 11's layout with the
        pin on the south edge. Clock insertion delay, spread and port
        registers against the mean in ``make review-report``.
+     - Passes: floorplan check with the corridor; sign-off ``clocks``.
    * - C2
      - The release of ``rst_n`` missed removal at the reset synchroniser in
        capture mode at the fast corner (-0.024 ns in run 14), because the flow
@@ -143,6 +158,7 @@ table and in runs/.
        tree, global routing and the ECO repair it. The function exception
        and its reason stay in the sign-off constraints.
      - Sign-off ``slack`` in capture mode at the fast corner.
+     - Met: hold and removal in every mode, +0.025 ns at the fast corner.
    * - C3
      - An ``A_DOUT`` net of bank 0 set 1 loaded its pin with 70.4 fF against
        the SRAM's limit of 64 fF after the ECO (run 14), since placement left
@@ -152,29 +168,38 @@ table and in runs/.
        to the macro before global placement.
      - Sign-off ``electrical``. Longest ``DOUT`` net of each macro in
        ``make review-report``.
+     - Met at the SRAM outputs: longest read-data net 49.3 um, 12.4 fF.
+       ``electrical`` fails elsewhere: 6 slew pins, two of them SRAM data
+       inputs.
    * - C4
      - ``signoff/pending`` held rows under which nothing failed any longer.
      - low
      - Each row is rewritten from the last whole run.
      - The whole sign-off run, which fails a pending row under which nothing
        fails.
+     - ``signoff/pending`` now holds run 16's one failing item; the run
+       itself had an empty list.
    * - C5
      - The planned size of about 31,000 cells is far below what the layout
        holds at the narrowest allowed width.
      - low
      - The specification gives a measured breakdown of the routed block.
      - ``make size-report``.
+     - Done: breakdown in the specification (section Size).
    * - C6
      - The outline was frozen with the RTL but no limit held it.
      - low
      - The locked limits cap the die area at 3,129,732 um\ :sup:`2`.
      - Sign-off ``lock`` and the die-area figure.
+     - Passes: ``lock``, ``goals`` (die 3,129,731 um\ :sup:`2`).
    * - C7
      - Thin margins: function hold at the fast corner +0.021 ns and hold at the
        macro inputs +0.004 ns with 692 hold buffers (run 14 and run 12).
      - low
      - Watched, not changed. Paths are read before buffers are added.
      - Sign-off ``slack`` and ``make review-report`` (DR8).
+     - Still thin: +0.025 ns at the fast corner, in function and at the macro
+       inputs.
 
 The suspicions that did not hold up were bank conflicts, the digit order of
 the transforms, packets that straddle a swap, deadlock between loader, engine
