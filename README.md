@@ -91,7 +91,8 @@ QPSK (model test, doc/model.rst).
 
 The build needs the tools of the machine: Yosys with `read_slang`, OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator 5, Python 3 with NumPy and
-pytest, the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`) and the `signoff` command,
+pytest, ImageMagick's `convert` for the layout picture, the IHP SG13G2 PDK
+(`$PDK_ROOT/ihp-sg13g2`) and the `signoff` command,
 which is the project's sign-off. Only its verdict SIGNOFF PASS signs the block
 off.
 
@@ -104,12 +105,12 @@ off.
 | `make vectors` | Writes the bench vectors in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
 | `make layout` | Placement, clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Timing ECO on the routed database in two rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1` and `eco` with their own report and GDS |
+| `make eco` | Timing ECO on the routed database in two rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1` and `eco` with their own report and GDS. Each round first gives heavily loaded buffers and inverters the drive of four and buffers weak drivers and macro inputs of slow nets (`flow/upsize_drivers.tcl`), then repairs design rules, setup and hold |
 | `make signoff` | The whole flow and the ECO, then `signoff run --record` on the ECO's layout, the own checks (`make checks`), the review and size reports on sign-off's extraction, and the hand-off views |
 | `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, and the floorplan check on the routed database |
 | `make review-report` | Clock arrivals at the registers and SRAMs, the longest net at each SRAM pin group, and the slack of the review findings DR7 and DR8, one session a corner (`REVIEW_SPEF_DIR` names sign-off's extraction) |
 | `make size-report` | Cells of the final layout by origin, against the synthesised netlist |
-| `make layout-image` | The small picture of the final layout |
+| `make layout-image` | The small picture of the final layout, `runs/layout.png` |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own, on sign-off's extraction), netlists with and without supply pins, SPEF, one SDC a mode and the north pin order, then `make views-check`, which reads them back (doc/integration.rst) |
 
 `build/` holds everything that is built. Runs use 8 threads and repeat
