@@ -423,8 +423,20 @@ antennas. The second round repairs on the extraction of the first, since the
 first round's new nets were only estimated. The margins stand in for the
 estimate that a touched net falls back to, and the typical corner is there
 because the SRAM output pins' capacitance limit binds at it (runs 12 and 13).
-The ECO does not repair in capture mode, where ``rst_n`` has a hold-side
-check of its own (run 12).
+The flow's constraints (``flow/fdps_flow.sdc``) add capture mode's removal
+check at the reset synchroniser to the function constraints, so the flow and
+the ECO repair it too.
+
+Before those repairs each round takes two steps of its own
+(``flow/upsize_drivers.tcl``), since ``repair_design`` left such pins over
+their limits on the extraction. A buffer or inverter of drive 1 or 2 whose
+extracted load is over 60% of its capacitance limit gets the drive of four;
+run 15 missed on two ``buf_1`` outputs, which run 16 closed with this step
+(213 swaps in round 1, 27 in round 2). A logic gate whose output slew, or
+any pin of whose net, is over 80% of its slew limit gets a ``sg13g2_buf_4``
+right after it, and a macro input over 80% of its limit gets one right
+before it; run 16 missed the slew limit on two such gates and two SRAM
+inputs, and this second step came after that run.
 
 Checks
 ------
