@@ -28,6 +28,9 @@ report_worst_slack -min
 report_tns
 # Stronger drivers for heavily loaded nets, and a buffer at each weak driver of a long net. An edit leaves
 # the estimator inconsistent (EST-0104 in the next repair), so the parasitics are read again after it.
+# Incremental global routing starts first: a net made before it gets no route guide, and the stubs that a
+# trial of the buffer step made before it were left open (4 nets, routing check on run 16's layouts).
+global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/upsize_drivers.tcl
 if {[fdps_upsize_drivers slow] > 0} {
   fdps_read_parasitics
@@ -35,7 +38,6 @@ if {[fdps_upsize_drivers slow] > 0} {
 if {[fdps_buffer_slow_drivers slow] > 0} {
   fdps_read_parasitics
 }
-global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
