@@ -239,3 +239,44 @@ and sign-off extraction (``VIEWS_PARASITICS`` set to the run's
 
 The ranges by port kind are in doc/integration.rst (section Timing models).
 The views are not committed: they wait for a run that is signed off.
+
+Trials of the slew step
+-----------------------
+
+Run 16's first-round layout (``eco1``) was repeated by the same commands at
+4 threads on run 15's base layout, which is the same layout, and gave the
+same repairs, diodes and slacks. ECO round 2 was then run again on it with
+the new step, at 6 or 8 threads, and the result judged by ``signoff run
+--only parasitics,slack,electrical,antenna,routing`` (DRC and LVS not run).
+These are trials by hand, not ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 2
+     - Step's edits
+     - Setup / hold (fast)
+     - Electrical
+     - Routing
+   * - As in run 16
+     - 27 swaps
+     - +0.585 / +0.025 ns
+     - 6 slew pins over
+     - clean
+   * - With the step, global routing started after it
+     - 27 swaps, 9 buffers after gates, 5 before SRAM inputs
+     - +0.419 / +0.024 ns
+     - clean; worst slew 0.5865 ns against 0.595 (``B_DIN[9]``, bank 3
+       set 0), worst load 290.1 fF against 300
+     - **4 opens**: the stubs from the gates to their new buffers
+   * - With the step, global routing started before it (commit b1232ae)
+     - the same
+     - +0.449 / +0.027 ns
+     - clean; worst slew 0.4754 ns against 0.595 (``A_MEN``, bank 3 set 0),
+       worst load 274.9 fF against 300
+     - clean
+
+The step needs incremental global routing to have started before it: a net
+made earlier gets no route guide, and the detailed router left those four
+stubs open. With that order, round 2 on run 16's first-round layout passes
+every electrical item. The step has not yet run in round 1 of a whole run.
