@@ -57,7 +57,9 @@ layout: place
 # The rounds repair at all three corners, since the SRAM pins' capacitance limit binds at the typical and fast
 # ones, and with margins of 30% on slew and capacitance, since a net that repair_design touches is judged on
 # an estimate: on run 12 a second round without them left 3 slew and 44 capacitance pins over at the slow
-# corner, one with them none and 3 (run 13).
+# corner, one with them none and 3 (run 13). Before repairing, each round gives heavily loaded buffers the drive
+# of four and buffers weak drivers and macro inputs of slow nets (flow/upsize_drivers.tcl), which repair_design
+# left over their limits in runs 15 and 16.
 ECO_PARASITICS = $(CURDIR)/build/signoff/eco-input
 ECO_SPEFS = "slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef"
 

@@ -280,3 +280,9 @@ The step needs incremental global routing to have started before it: a net
 made earlier gets no route guide, and the detailed router left those four
 stubs open. With that order, round 2 on run 16's first-round layout passes
 every electrical item. The step has not yet run in round 1 of a whole run.
+
+A further trial also buffered every logic gate and flop loaded over 70% of
+its capacitance limit (69 buffers in round 2). It made a new miss:
+``fanout15692/X``, a buffer that ``repair_design`` then added, drove 316 fF
+against 300 at the slow corner. That criterion was dropped; the committed
+step is the one of the third row above.
