@@ -26,8 +26,10 @@ specification. The block is **not signed off**.
   the end of long nets (0.622 ns against 0.595). Run 15's capacitance misses
   are closed. The own checks pass (runs/16_clean_signoff_driver_swap.rst).
 * An ECO step that buffers such drivers and pins was committed after the
-  run (`flow/upsize_drivers.tcl`); it has been tried on run 16's layouts
-  only, not in a whole run.
+  run (`flow/upsize_drivers.tcl`, b1232ae). In a trial by hand of ECO round
+  2 on run 16's first-round layout it cleared all 6 pins, and slack,
+  electrical, routing and antenna passed (setup +0.449 ns, hold +0.027 ns;
+  DRC and LVS not run). It has not run in a whole `make signoff` yet.
 * `signoff/pending` lists run 16's slew miss, the only check that fails.
 * `make views` at the head, on run 16's final layout, is in the run record.
   The views are not yet committed, and release 1.0 is not made: both wait
