@@ -31,7 +31,8 @@ specification. The block is **not signed off**.
   electrical, routing and antenna passed (setup +0.449 ns, hold +0.027 ns;
   DRC and LVS not run). It has not run in a whole `make signoff` yet.
 * `signoff/pending` lists run 16's slew miss, the only check that fails.
-* `make views` at the head, on run 16's final layout, is in the run record.
+* `make views` with the views script of 25e0590 passes its read-back on run
+  16's final layout (run record, section Views at the head).
   The views are not yet committed, and release 1.0 is not made: both wait
   for a `make signoff` that ends in SIGNOFF PASS.
 * The sign-off run leaves out the kit's extra DRC rules, as a release of over
