@@ -427,7 +427,7 @@ The flow's constraints (``flow/fdps_flow.sdc``) add capture mode's removal
 check at the reset synchroniser to the function constraints, so the flow and
 the ECO repair it too.
 
-Before those repairs each round takes two steps of its own
+Before those repairs each round takes three steps of its own
 (``flow/upsize_drivers.tcl``), since ``repair_design`` left such pins over
 their limits on the extraction. A buffer or inverter of drive 1 or 2 whose
 extracted load is over 60% of its capacitance limit gets the drive of four;
@@ -436,7 +436,14 @@ run 15 missed on two ``buf_1`` outputs, which run 16 closed with this step
 any pin of whose net, is over 80% of its slew limit gets a ``sg13g2_buf_4``
 right after it, and a macro input over 80% of its limit gets one right
 before it; run 16 missed the slew limit on two such gates and two SRAM
-inputs, and this second step came after that run.
+inputs, and this second step came after that run. The third step holds the
+clock pins to the sign-off bar of 150 ps of slew at the typical corner:
+where a register's, clock gate's or macro's clock pin reads over 80% of it,
+the slow pins of that net go behind a new ``sg13g2_buf_8`` at their centre.
+The base layout hangs two BIST read-back registers of bank pair 2 on a
+level-6 net of the tree, about 760 um long, at 138.9 ps; each ECO round
+routes the clock nets of resized cells again, and the route decides their
+slew (124.9 ps in run 16, 151.7 ps in run 17's ECO, which was over the bar).
 
 Checks
 ------

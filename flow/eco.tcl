@@ -26,7 +26,8 @@ fdps_read_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-# Stronger drivers for heavily loaded nets, and a buffer at each weak driver of a long net. An edit leaves
+# Stronger drivers for heavily loaded nets, a buffer at each weak driver of a long net, and a clock buffer
+# before clock pins near the slew bar. An edit leaves
 # the estimator inconsistent (EST-0104 in the next repair), so the parasitics are read again after it.
 # Incremental global routing starts first: a net made before it gets no route guide, and the stubs that a
 # trial of the buffer step made before it were left open (4 nets, routing check on run 16's layouts).
@@ -36,6 +37,10 @@ if {[fdps_upsize_drivers slow] > 0} {
   fdps_read_parasitics
 }
 if {[fdps_buffer_slow_drivers slow] > 0} {
+  fdps_read_parasitics
+}
+# The sign-off command's bar for clock pins: 150 ps of slew at the typical corner
+if {[fdps_buffer_slow_clock_pins typ 0.150] > 0} {
   fdps_read_parasitics
 }
 repair_design_helper

@@ -167,3 +167,92 @@ proc fdps_buffer_slow_drivers {corner} {
   utl::info FLW 987 "buffer_slow_drivers: $listed pins read at $corner; $count buffers inserted."
   return $count
 }
+
+# A clock buffer next to clock pins whose slew is near the sign-off bar, sourced by the timing ECO after the
+# steps above.
+#
+# The sign-off command holds every clock pin to 150 ps of slew at the typical corner. The tree of runs 15 to 17
+# (the same base layout) hangs two BIST read-back registers of bank pair 2, bist_b_data[27] and [28], on
+# clknet_6_63_0_clk_core_regs, a net of about 760 um from a sg13g2_buf_16 at (1499, 1026) to three leaf
+# buffers and the two registers at x = 1641 to 1843 um. Their clock pins read 138.9 ps on the base layout.
+# Each ECO round routes again every net of a resized cell, clock nets too, and the route that the net then gets
+# decides the slew: 124.9 ps in run 16 and 151.7 ps in a trial of run 17's ECO, over the bar. This step
+# reads the slew that the extraction gives each clock pin of a register, clock gate or macro at the typical
+# corner. Where it is over 80% of the bar, the pins of that net go behind a new sg13g2_buf_8 at their centre,
+# at most 8 to a buffer (the Liberty fanout limit), so that the long net ends on a buffer input. The buffer
+# delays those registers' clock by about one buffer; timing repair runs after this step.
+proc fdps_buffer_slow_clock_pins {corner bar_ns} {
+  set scene [sta::find_scene $corner]
+  if {$scene eq "NULL" || $scene eq ""} {
+    utl::error FLW 979 "buffer_slow_clock_pins: no corner $corner"
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow [dict create]
+  set read 0
+  set worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      # The tree's own buffers and inverters: their inputs are not clock pins of the design.
+      if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 978 "buffer_slow_clock_pins: no pin [$iterm getName]"
+      }
+      set slew 0.0
+      foreach vertex [$pin vertices] {
+        foreach rf {rise fall} {
+          set value [string trim [$vertex slew_scenes_string $rf [list $scene] max 0 6]]
+          if {![string is double -strict $value]} {
+            utl::error FLW 977 "buffer_slow_clock_pins: no slew at $corner for [$iterm getName]: '$value'"
+          }
+          set slew [expr {max($slew, $value)}]
+        }
+      }
+      incr read
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 0.8 * $bar_ns} {
+        dict lappend slow [$net getName] [list $pin $iterm $slew]
+      }
+    }
+  }
+  if {$read == 0} {
+    utl::error FLW 976 "buffer_slow_clock_pins: no clock pin read"
+  }
+  set count 0
+  dict for {name entries} $slow {
+    for {set first 0} {$first < [llength $entries]} {incr first 8} {
+      set group [lrange $entries $first [expr {$first + 7}]]
+      set pins {}
+      set x 0.0
+      set y 0.0
+      set why {}
+      foreach entry $group {
+        lassign $entry pin iterm slew
+        lappend pins $pin
+        set box [$iterm getBBox]
+        set x [expr {$x + double([$box xMin]) / $dbu}]
+        set y [expr {$y + double([$box yMin]) / $dbu}]
+        lappend why "[$iterm getName] [format %.4f $slew] ns"
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      utl::info FLW 975 "buffer_slow_clock_pins: $name, [join $why {, }] against $bar_ns: sg13g2_buf_8 before them at ([format %.2f $x], [format %.2f $y])"
+      insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name fdps_clk \
+        -net_name fdps_clk_net
+      # The new net is part of the tree.
+      [[lindex $group 0 1] getNet] setSigType CLOCK
+      incr count
+    }
+  }
+  utl::info FLW 974 "buffer_slow_clock_pins: $read clock pins read at $corner, worst [format %.4f $worst] ns; $count buffers inserted."
+  return $count
+}
