@@ -42,12 +42,13 @@ ci test: model-test
 	$(MAKE) -j2 ci-function ci-layout
 
 # SIGN-OFF
-# The whole flow from a clean build to GDS, then the sign-off command, the own checks, the review and size
-# reports on sign-off's extraction, and the hand-off views. -k lets every check run and report even when one
+# The whole flow from a clean build to GDS, then the hand-off views (on their own extraction of the final
+# layout), the sign-off command, which can then hold committed views to the ones just built, the own checks, and
+# the review and size reports on sign-off's extraction. -k lets every check run and report even when one
 # fails.
 signoff: layout
 	$(MAKE) eco
-	$(MAKE) -k signoff-run checks review-report size-report views REVIEW_SPEF_DIR=build/signoff/fdps/parasitics
+	$(MAKE) -k views signoff-run checks review-report size-report REVIEW_SPEF_DIR=build/signoff/fdps/parasitics
 
 # The run writes its main figures to runs/signoff.csv, for the record check of later runs.
 signoff-run:

@@ -106,9 +106,10 @@ size-report:
 	  RUN_LOG_NAME_STEM=6_size
 
 # HAND-OFF VIEWS
-# The timing views are written on the sign-off command's extraction of the final layout. make signoff leaves it
-# in build/signoff/fdps, with the layout that it read. Where that layout is not the final one, the target
-# extracts the final layout itself.
+# The timing views are written on the sign-off command's extraction of the final layout. A whole sign-off run
+# leaves it in build/signoff/fdps, with the layout that it read. Where there is none, or that layout is not the
+# final one (make signoff builds the views before its sign-off run), the target has the sign-off command
+# extract the final layout alone.
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_PARASITICS ?= $(CURDIR)/build/signoff/fdps/parasitics
 VIEWS_EXTRACTION ?= $(CURDIR)/build/signoff/views-parasitics

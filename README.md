@@ -109,7 +109,7 @@ off.
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
 | `make layout` | Placement, clock tree, global and detailed routing, fill and GDS |
 | `make eco` | Timing ECO on the routed database in two rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1` and `eco` with their own report and GDS. Each round first gives heavily loaded buffers and inverters the drive of four, buffers weak drivers and macro inputs of slow nets, and puts a clock buffer before clock pins near the clock slew bar (`flow/upsize_drivers.tcl`), then repairs design rules, setup and hold |
-| `make signoff` | The whole flow and the ECO, then `signoff run --record` on the ECO's layout, the own checks (`make checks`), the review and size reports on sign-off's extraction, and the hand-off views |
+| `make signoff` | The whole flow and the ECO, then the hand-off views, `signoff run --record` on the ECO's layout (which can then hold committed views to the ones just built), the own checks (`make checks`), and the review and size reports on sign-off's extraction |
 | `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, and the floorplan check on the routed database |
 | `make review-report` | Clock arrivals at the registers and SRAMs, the longest net at each SRAM pin group, and the slack of the review findings DR7 and DR8, one session a corner (`REVIEW_SPEF_DIR` names sign-off's extraction) |
 | `make size-report` | Cells of the final layout by origin, against the synthesised netlist |
