@@ -65,8 +65,8 @@ foreach inst [[[$base_db getChip] getBlock] getInsts] {
 odb::dbDatabase_destroy $base_db
 
 # ORIGIN OF EVERY CELL
-# Prefixes of the resizer's repairs, the tree builder, the flow's port and scan buffers, the tie script and
-# antenna repair
+# Prefixes of the resizer's repairs, the tree builder, the flow's port and scan buffers, the tie script,
+# antenna repair, and the ECO's own slew and clock buffers (flow/upsize_drivers.tcl)
 set prefixes {
   hold "hold buffers"
   clkbuf "clock tree buffers" clkload "clock tree buffers" delaybuf "clock tree buffers"
@@ -78,6 +78,7 @@ set prefixes {
   max_length "timing and fanout repair buffers" rebuffer "timing and fanout repair buffers"
   split "timing and fanout repair buffers" clone "timing and fanout repair buffers"
   place "timing and fanout repair buffers"
+  fdps_slew "timing and fanout repair buffers" fdps_clk "clock tree buffers"
 }
 set rows {
   "synthesised flops" "synthesised clock gates" "synthesised other logic" "timing and fanout repair buffers"

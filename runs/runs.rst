@@ -180,3 +180,13 @@ without fill.
      - 0 (sign-off)
      - 769,260
      - ``16_clean_signoff_driver_swap.rst``
+   * - 17
+     - 21f1a89
+     - make signoff from a clean checkout, uninterrupted: GDS, two ECO rounds with the slew step, whole sign-off (SIGNOFF FAIL on 1 clock pin's slew, 151.7 ps against 150 at the typical corner, and run 16's stale pending row)
+     - +0.364 (sign-off)
+     - 0 (sign-off)
+     - +0.025 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 769,618
+     - ``17_clean_signoff_slew_step.rst``
