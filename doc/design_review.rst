@@ -7,8 +7,9 @@ cases through it and reported only faults that they could show. A second
 reading of the plan added three more cases (R1 to R3), and a reading of the
 routed layout seven more (C1 to C7). The table keeps every
 fault that held, its fix, the test or run that covers it, and its result in
-run 16, the last ``make signoff`` from a clean checkout (commit cd6bfd5,
-SIGNOFF FAIL on 6 slew pins), unless another run is named.
+run 17, the last ``make signoff`` from a clean checkout (commit 21f1a89,
+SIGNOFF FAIL on one clock pin's slew and a stale pending row), unless
+another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,7 @@ SIGNOFF FAIL on 6 slew pins), unless another run is named.
      - Severity
      - Fix
      - Covered by
-     - Result at run 16 (cd6bfd5)
+     - Result at run 17 (21f1a89)
    * - DR1
      - Dropping the first 64 samples keeps the wrapped ends of the zero-phase
        response: 24 to 9.7 dB SNR at n = 252 to 255 against a long-block
@@ -66,7 +67,7 @@ SIGNOFF FAIL on 6 slew pins), unless another run is named.
      - Four real weight multipliers shared over the two cycles of pass X, and
        three-product complex multipliers.
      - Cell counts at first synthesis and first placement in the run records.
-     - 33,978 logic cells synthesised, 43,608 placed (``make size-report``).
+     - 33,978 logic cells synthesised, 43,663 placed (``make size-report``).
    * - DR6
      - Sizing at synthesis lands about 15% over when placed, and sizing the
        core before scan gives 47.7% utilisation.
@@ -82,7 +83,7 @@ SIGNOFF FAIL on 6 slew pins), unless another run is named.
      - Register every B_DOUT pin at the macro, as for A_DOUT.
      - Setup of the read-back paths at the slow corner in the placed timing
        report.
-     - Met: +1.273 ns and +1.976 ns.
+     - Met: +1.358 ns and +1.985 ns.
    * - DR8
      - The slow corner asks for 0.95 to 1.38 ns of hold at the macro inputs,
        and short or BIST paths arrive too early.
@@ -90,7 +91,7 @@ SIGNOFF FAIL on 6 slew pins), unless another run is named.
      - Budget hold delay at every macro input, or clock the macros early.
      - Hold at the macro pins at both corners after the clock tree, with the
        count of hold cells.
-     - Met: +0.025 ns fast, +0.090 ns slow, 644 hold cells.
+     - Met: +0.030 ns fast, +0.121 ns slow, 605 hold cells.
    * - DR9
      - All seven passes drain their pipelines, and pass X is deeper, so a
        block takes about 555 cycles.
@@ -146,7 +147,9 @@ SIGNOFF FAIL on 6 slew pins), unless another run is named.
        layout in ``make checks``), seen to fail on run 11's layout with the
        pin on the south edge. Clock insertion delay, spread and port
        registers against the mean in ``make review-report``.
-     - Passes: floorplan check with the corridor; sign-off ``clocks``.
+     - Passes: floorplan check with the corridor; sign-off ``clocks`` on
+       the tree and port skew. ``clocks`` fails on one register clock pin's
+       slew (151.7 ps against 150 at the typical corner).
    * - C2
      - The release of ``rst_n`` missed removal at the reset synchroniser in
        capture mode at the fast corner (-0.024 ns in run 14), because the flow
@@ -169,16 +172,17 @@ SIGNOFF FAIL on 6 slew pins), unless another run is named.
      - Sign-off ``electrical``. Longest ``DOUT`` net of each macro in
        ``make review-report``.
      - Met at the SRAM outputs: longest read-data net 49.3 um, 12.4 fF.
-       ``electrical`` fails elsewhere: 6 slew pins, two of them SRAM data
-       inputs.
+       ``electrical`` passes at every pin (run 16 had 6 slew pins over, two
+       of them SRAM data inputs).
    * - C4
      - ``signoff/pending`` held rows under which nothing failed any longer.
      - low
      - Each row is rewritten from the last whole run.
      - The whole sign-off run, which fails a pending row under which nothing
        fails.
-     - ``signoff/pending`` now holds run 16's one failing item; the run
-       itself had an empty list.
+     - Run 17 failed the row that run 16 had left, under which nothing
+       failed any more; ``signoff/pending`` now holds run 17's one failing
+       item.
    * - C5
      - The planned size of about 31,000 cells is far below what the layout
        holds at the narrowest allowed width.
@@ -198,8 +202,8 @@ SIGNOFF FAIL on 6 slew pins), unless another run is named.
      - low
      - Watched, not changed. Paths are read before buffers are added.
      - Sign-off ``slack`` and ``make review-report`` (DR8).
-     - Still thin: +0.025 ns at the fast corner, in function and at the macro
-       inputs.
+     - Still thin: +0.025 ns at the fast corner in function, +0.030 ns at
+       the macro inputs.
 
 The suspicions that did not hold up were bank conflicts, the digit order of
 the transforms, packets that straddle a swap, deadlock between loader, engine
