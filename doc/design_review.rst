@@ -203,7 +203,8 @@ another run is named.
      - Watched, not changed. Paths are read before buffers are added.
      - Sign-off ``slack`` and ``make review-report`` (DR8).
      - Still thin: +0.025 ns at the fast corner in function, +0.030 ns at
-       the macro inputs.
+       the macro inputs. A trial of the head's ECO with the clock step
+       (after run 17) missed hold at two macro inputs by 0.017 and 0.015 ns.
 
 The suspicions that did not hold up were bank conflicts, the digit order of
 the transforms, packets that straddle a swap, deadlock between loader, engine

@@ -251,6 +251,22 @@ Trials by hand, not ``make signoff``. The same commands as the run's
   104.3 ps (``engine_set_local``, bank pair 2), setup +0.363 ns, hold +0.028
   ns at the fast corner, DRC and LVS clean.
 * Both rounds from the base layout with the step in each (the head's
-  ``make eco``): round 1 took the same two registers at 138.9 ps and
-  inserted one buffer; 1,243 instances new, moved or resized. Its result is
-  in the README's status.
+  ``make eco``, 8 threads, a trial named t21): round 1 took the same two
+  registers at 138.9 ps and inserted one buffer (1,243 instances new, moved
+  or resized; 157 diodes); round 2 read setup +0.43 ns and hold -0.09 ns on
+  round 1's extraction, found no clock pin over 80% of the bar (worst 106.7
+  ps), and made 388 edits with 39 hold buffers. Sign-off on the result
+  (``--only`` every layout and timing check but DRC and LVS, which had not
+  ended when this was written): clocks, electrical, routing, antenna, power,
+  IR and the constraint checks pass (clocks fails only the pending row of
+  run 17's miss), but **slack fails on hold at the fast corner: 2 endpoints
+  at SRAM data inputs, -0.017 ns** (``b_din_q[28]`` to ``B_DIN[28]`` of bank
+  2 set 0, through one ``buf_4``) and -0.015 ns (``u_bist.macro_b_din[25]``
+  to ``B_BIST_DIN[25]`` of bank 3 set 0). These are the DR8 paths that review
+  case C7 calls thin (+0.030 ns in run 17); neither lies on a net that the
+  clock step touched, and the driver of the first was not swapped by the
+  drive step. ``make views`` on that layout passed its read-back.
+
+The clock step is therefore not enough for a signed-off run: the hold
+repair at the macro inputs needs more margin, or a hold step of its own
+after the last routing, before the next whole run.

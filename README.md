@@ -31,7 +31,11 @@ specification. The block is **not signed off**, and release 1.0 is not made.
   committed after the run (f0d3a05). As a third round by hand on a copy of
   run 17's final layout, it cleared the pin (worst clock pin 104.3 ps), and
   clocks, slack (+0.363 / +0.028 ns), electrical, routing, antenna, DRC and
-  LVS passed. It has not run in a whole `make signoff` yet.
+  LVS passed. A trial of the head's whole `make eco` from the base layout
+  passed clocks and electrical but **missed hold by 0.017 ns at two SRAM
+  data inputs** at the fast corner (the thin DR8 margin of review case C7).
+  The head is therefore not expected to sign off as it stands: the ECO's
+  hold repair at the macro inputs comes next, then a whole `make signoff`.
 * `signoff/pending` lists run 17's clock slew miss, the only design check
   that fails.
 * `make signoff` now builds the hand-off views before the sign-off run, so
