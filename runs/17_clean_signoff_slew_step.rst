@@ -256,9 +256,9 @@ Trials by hand, not ``make signoff``. The same commands as the run's
   or resized; 157 diodes); round 2 read setup +0.43 ns and hold -0.09 ns on
   round 1's extraction, found no clock pin over 80% of the bar (worst 106.7
   ps), and made 388 edits with 39 hold buffers. Sign-off on the result
-  (``--only`` every layout and timing check but DRC and LVS, which had not
-  ended when this was written): clocks, electrical, routing, antenna, power,
-  IR and the constraint checks pass (clocks fails only the pending row of
+  (``--only`` every layout and timing check): clocks, electrical, routing,
+  antenna, power, IR, DRC, LVS and the constraint checks pass, setup +0.360
+  ns (clocks fails only the pending row of
   run 17's miss), but **slack fails on hold at the fast corner: 2 endpoints
   at SRAM data inputs, -0.017 ns** (``b_din_q[28]`` to ``B_DIN[28]`` of bank
   2 set 0, through one ``buf_4``) and -0.015 ns (``u_bist.macro_b_din[25]``
