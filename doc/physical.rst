@@ -445,6 +445,18 @@ level-6 net of the tree, about 760 um long, at 138.9 ps; each ECO round
 routes the clock nets of resized cells again, and the route decides their
 slew (124.9 ps in run 16, 151.7 ps in run 17's ECO, which was over the bar).
 
+``repair_design`` and the setup repair leave each net that they tried on the
+placement estimate, also where they changed nothing. In the second round of
+trial t21 (run 17's record) the estimate put a longer wire on the net into an
+SRAM data input, so a slower slew and a shorter hold time at the pin, and the
+hold repair read +0.061 ns where the extraction gave -0.016 ns and left it;
+sign-off then failed it and one more SRAM input. The round therefore reads the
+extraction again before the hold repair, so that untouched nets take their
+extracted parasitics and only new or reconnected nets keep an estimate. After
+the hold repair it reads it once more, counts the endpoints under the hold
+margin, and repairs again while any remain, for up to three passes
+(``FLW-0989`` in the round's log).
+
 Checks
 ------
 

@@ -45,7 +45,34 @@ if {[fdps_buffer_slow_clock_pins typ 0.150] > 0} {
 }
 repair_design_helper
 repair_timing_helper -setup
+# repair_design and the setup repair leave each net that they tried on the placement estimate, also where they
+# changed nothing. In the second round of trial t21 that read the hold slack of an SRAM data input at the fast
+# corner as +0.061 ns where the extraction gave -0.016 ns (a longer estimated wire, so a slower slew and a
+# shorter hold time at the SRAM pin), and the hold repair passed it by; sign-off then failed it. The
+# parasitics are therefore read again before the hold repair, so that nets left as they were take the
+# extraction and only new or reconnected nets keep an estimate, and hold is read again after it and repaired
+# again while a miss remains.
+fdps_read_parasitics
 repair_timing_helper -hold
+proc fdps_hold_misses {} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set misses 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    incr misses
+  }
+  return $misses
+}
+for {set pass 1} {1} {incr pass} {
+  fdps_read_parasitics
+  set misses [fdps_hold_misses]
+  utl::info FLW 989 "ECO hold check $pass: $misses endpoints under the hold margin of $::env(HOLD_SLACK_MARGIN) ns\
+    on the extraction, worst [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns."
+  if {$misses == 0 || $pass == 3} {
+    break
+  }
+  repair_timing_helper -hold
+}
+report_worst_slack -min
 detailed_placement
 check_placement -verbose
 
