@@ -450,12 +450,20 @@ placement estimate, also where they changed nothing. In the second round of
 trial t21 (run 17's record) the estimate put a longer wire on the net into an
 SRAM data input, so a slower slew and a shorter hold time at the pin, and the
 hold repair read +0.061 ns where the extraction gave -0.016 ns and left it;
-sign-off then failed it and one more SRAM input. The round therefore reads the
-extraction again before the hold repair, so that untouched nets take their
-extracted parasitics and only new or reconnected nets keep an estimate. After
-the hold repair it reads it once more, counts the endpoints under the hold
-margin, and repairs again while any remain, for up to three passes
-(``FLW-0989`` in the round's log).
+sign-off then failed it and one more SRAM input. Reading the whole extraction
+again is no cure: a net that the repairs reconnected then takes the
+parasitics of its old connections. In trial t22 a buffer left driving 2 of
+its 8 loads read its old 45 fF net, the slew at an SRAM byte-mask input read
+0.13 ns where the new net gave 0.06 ns, and sign-off failed hold there by
+0.058 ns. Each round therefore records every net's pins as the extraction
+holds them, and whenever it reads the parasitics again
+(``fdps_read_parasitics``), it drops the nets that are new, reconnected or
+gone from a copy of each corner's extraction (``flow/spef_keep.py``): those
+keep the placement estimate, and the others take the extraction
+(``FLW-0991`` in the round's log). It reads them so after each of its own
+steps, after ``repair_design``, before the hold repair and after it; it then
+counts the endpoints under the hold margin and repairs again while any
+remain, for up to three passes (``FLW-0989``).
 
 Checks
 ------

@@ -16,11 +16,54 @@ foreach inst [$block getInsts] {
 
 # REPAIRS ON EXTRACTED PARASITICS
 remove_fillers
-proc fdps_read_parasitics {} {
-  estimate_parasitics -placement
-  foreach {corner spef} $::env(ECO_SPEFS) {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef
+# Each net's pins as read from the extraction. A net whose pins differ later, or that is new, keeps the
+# placement estimate: the extraction still holds its old connections (in trial t22 a buffer that the repair
+# had left driving 2 of its 8 loads read its old 45 fF net, so the slew at an SRAM byte-mask input read 0.13
+# ns where the new net gave 0.06, the SRAM's hold time read 0.08 ns short, and the hold repair passed by a
+# miss of 0.058 ns). A net gone from the database is left out of the copy too.
+proc fdps_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set ::fdps_extracted_nets [dict create]
+foreach net [$block getNets] {
+  dict set ::fdps_extracted_nets [$net getName] [fdps_net_pins $net]
+}
+proc fdps_read_parasitics {} {
+  set now [dict create]
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    dict set now $name 1
+    if {![dict exists $::fdps_extracted_nets $name] || [dict get $::fdps_extracted_nets $name] ne [fdps_net_pins $net]} {
+      lappend changed $name
+    }
+  }
+  set gone 0
+  dict for {name pins} $::fdps_extracted_nets {
+    if {![dict exists $now $name]} {
+      lappend changed $name
+      incr gone
+    }
+  }
+  estimate_parasitics -placement
+  set list $::env(RESULTS_DIR)/eco_estimated_nets.txt
+  set file [open $list w]
+  puts $file [join $changed "\n"]
+  close $file
+  foreach {corner spef} $::env(ECO_SPEFS) {
+    set kept $::env(RESULTS_DIR)/eco_kept_$spef
+    exec python3 $::env(PROJECT_DIR)/flow/spef_keep.py $list $::env(ECO_SPEF_DIR)/$spef $kept >@ stdout
+    read_spef -corner $corner $kept
+  }
+  utl::info FLW 991 "ECO parasitics: [expr {[llength $changed] - $gone}] nets new or reconnected keep the\
+    placement estimate and $gone are gone; the other [expr {[dict size $now] - [llength $changed] + $gone}] take the extraction."
 }
 fdps_read_parasitics
 report_worst_slack -max
@@ -44,14 +87,15 @@ if {[fdps_buffer_slow_clock_pins typ 0.150] > 0} {
   fdps_read_parasitics
 }
 repair_design_helper
+fdps_read_parasitics
 repair_timing_helper -setup
 # repair_design and the setup repair leave each net that they tried on the placement estimate, also where they
 # changed nothing. In the second round of trial t21 that read the hold slack of an SRAM data input at the fast
 # corner as +0.061 ns where the extraction gave -0.016 ns (a longer estimated wire, so a slower slew and a
 # shorter hold time at the SRAM pin), and the hold repair passed it by; sign-off then failed it. The
-# parasitics are therefore read again before the hold repair, so that nets left as they were take the
-# extraction and only new or reconnected nets keep an estimate, and hold is read again after it and repaired
-# again while a miss remains.
+# parasitics are therefore read again after repair_design and before the hold repair, so that nets left as
+# they were take the extraction and only new or reconnected nets keep an estimate, and hold is read again
+# after it and repaired again while a miss remains.
 fdps_read_parasitics
 repair_timing_helper -hold
 proc fdps_hold_misses {} {

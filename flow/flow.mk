@@ -60,9 +60,10 @@ layout: place
 # corner, one with them none and 3 (run 13). Before repairing, each round gives heavily loaded buffers the drive
 # of four and buffers weak drivers and macro inputs of slow nets (flow/upsize_drivers.tcl), which repair_design
 # left over their limits in runs 15 and 16, and puts a clock buffer before clock pins near the sign-off bar of
-# 150 ps at the typical corner, which a route of run 17's ECO broke. The hold repair reads the extraction
-# again first, since repair_design leaves the nets that it tried on an estimate, and each round checks hold on
-# the extraction afterwards and repairs again while an endpoint is under the margin (up to three passes).
+# 150 ps at the typical corner, which a route of run 17's ECO broke. After each edit the round reads the
+# extraction again without the nets that it made or reconnected, which keep the placement estimate
+# (flow/spef_keep.py), and after the hold repair it checks hold so and repairs again while an endpoint is under
+# the margin (up to three passes).
 ECO_PARASITICS = $(CURDIR)/build/signoff/eco-input
 ECO_SPEFS = "slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef"
 
