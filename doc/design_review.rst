@@ -7,9 +7,11 @@ cases through it and reported only faults that they could show. A second
 reading of the plan added three more cases (R1 to R3), and a reading of the
 routed layout seven more (C1 to C7). The table keeps every
 fault that held, its fix, the test or run that covers it, and its result in
-run 17, the last ``make signoff`` from a clean checkout (commit 21f1a89,
+run 17, a ``make signoff`` from a clean checkout (commit 21f1a89,
 SIGNOFF FAIL on one clock pin's slew and a stale pending row), unless
-another run is named.
+another run is named. Run 18 (commit f03fa00, SIGNOFF FAIL on one
+capacitance pin) came later; its results for C7 are given in that row, and
+the other rows are not yet brought up to it.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +206,11 @@ another run is named.
      - Sign-off ``slack`` and ``make review-report`` (DR8).
      - Still thin: +0.025 ns at the fast corner in function, +0.030 ns at
        the macro inputs. A trial of the head's ECO with the clock step
-       (after run 17) missed hold at two macro inputs by 0.017 and 0.015 ns.
+       (after run 17) missed hold at two macro inputs by 0.017 and 0.015 ns;
+       the cause was the ECO reading untouched nets on the placement
+       estimate after ``repair_design``. Run 18, with parasitics matched to
+       the edits: +0.027 ns at the fast corner, +0.027 ns fast and +0.078 ns
+       slow at the macro inputs (637 hold cells), met in every mode.
 
 The suspicions that did not hold up were bank conflicts, the digit order of
 the transforms, packets that straddle a swap, deadlock between loader, engine

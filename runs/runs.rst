@@ -190,3 +190,13 @@ without fill.
      - 0 (sign-off)
      - 769,618
      - ``17_clean_signoff_slew_step.rst``
+   * - 18
+     - f03fa00
+     - make signoff from a clean checkout, uninterrupted: GDS, two ECO rounds with the clock step and parasitics matched to the edits, whole sign-off (SIGNOFF FAIL on 1 capacitance pin, 366 fF against 300 at the slow corner)
+     - +0.302 (sign-off)
+     - 0 (sign-off)
+     - +0.027 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 771,579
+     - ``18_clean_signoff_matched_parasitics.rst``

@@ -8,7 +8,7 @@ which 192 samples are kept: 4/3 samples per symbol. One radix-4 and radix-3
 butterfly engine does all eight passes out of eight two-port 256x32 SRAMs in
 two sets of four banks, which swap roles every block.
 
-![Cells and macros of the final layout, run 17](runs/layout.png)
+![Cells and macros of the final layout, run 18](runs/layout.png)
 
 ## Status
 
@@ -16,68 +16,67 @@ The RTL is frozen at commit 5b5af20, and the outline (2237.76 x 1398.60 um,
 45.89% starting utilisation) and the north pin order are written into the
 specification. The block is **not signed off**, and release 1.0 is not made.
 
-* Run 17 is `make signoff NUM_CORES=8` from a clean checkout of commit
-  21f1a89, run once from start to end with nothing done by hand (4 h 12 min:
-  flow 89 min, ECO 2 h 14 min, sign-off 18 min). It ends **SIGNOFF FAIL**:
-  27 checks pass, among them slack (setup +0.364 ns, hold +0.025 ns),
-  electrical (every pin within its slew, capacitance and fanout limits: run
-  16's 6 slew pins are closed), DRC, LVS, antenna, routing and IR. `clocks`
-  fails on **one register clock pin at 151.7 ps against the 150 ps bar** at
-  the typical corner, and `electrical` fails only on run 16's pending row,
-  under which nothing fails any more. The own checks pass, and the views'
-  read-back passes (runs/17_clean_signoff_slew_step.rst). `make
-  size-report` stopped on the new slew buffers' names; fixed after the run.
-* An ECO step that puts a clock buffer before clock pins near the bar was
-  committed after the run (f0d3a05). As a third round by hand on a copy of
-  run 17's final layout, it cleared the pin (worst clock pin 104.3 ps), and
-  clocks, slack (+0.363 / +0.028 ns), electrical, routing, antenna, DRC and
-  LVS passed. A trial of the head's whole `make eco` from the base layout
-  passed clocks and electrical but **missed hold by 0.017 ns at two SRAM
-  data inputs** at the fast corner (the thin DR8 margin of review case C7).
-  The head is therefore not expected to sign off as it stands: the ECO's
-  hold repair at the macro inputs comes next, then a whole `make signoff`.
-* `signoff/pending` lists run 17's clock slew miss, the only design check
-  that fails.
-* `make signoff` now builds the hand-off views before the sign-off run, so
-  that the release can hold committed views to the rebuilt ones
-  (`[[rebuilt]]`). The views are not yet committed: they come from the run
-  that is signed off.
+* Run 18 is `make signoff NUM_CORES=8` from a clean checkout of commit
+  f03fa00, run once from start to end with nothing done by hand (5 h 1 min:
+  flow 97 min, ECO 2 h 56 min, sign-off 15 min). It ends **SIGNOFF FAIL**:
+  28 checks pass, among them slack (setup +0.302 ns, hold +0.027 ns at the
+  fast corner, met in every mode), clocks (worst clock pin 104.5 ps), DRC,
+  LVS, antenna, routing and IR. `electrical` fails on **one capacitance
+  pin, 366 fF against 300 at the slow corner** (329.4 fF at the typical
+  one): a `sg13g2_buf_1` that the ECO's second round put on an 800 um net
+  across the macro rows, which the placement estimate gave 186 fF. The own
+  checks pass, and the views' read-back passes
+  (runs/18_clean_signoff_matched_parasitics.rst).
+* Run 17's clock pin miss and trial t21's hold misses at the SRAM inputs are
+  closed in run 18: the ECO now reads the extraction again after each edit,
+  with the nets that it made or reconnected on the placement estimate
+  (`flow/spef_keep.py`), and checks hold on that reading after the repair.
+* Committed after run 18 and not yet run in a whole `make signoff`: the ECO
+  runs its driver step again after `repair_design`, which would have given
+  that buffer the drive of four, and `flow/spef_keep.py` compares net names
+  without their escapes (it kept stale parasitics for 43 and 24 reconnected
+  nets in run 18's two rounds). The head is therefore not the commit of
+  run 18's figures.
+* `signoff/pending` lists run 18's capacitance miss, the only check that
+  fails.
+* The views are not committed and `[[rebuilt]]` lists none: they come from
+  the run that is signed off.
 * The sign-off run leaves out the kit's extra DRC rules, as a release of over
   10,000 cells does (1 h 53 min of DRC on this die); runs 10 and 12 ran them
   and passed.
 
-The table gives the figures of run 17 unless a row names another run. The
-layout picture is run 17's final layout (`make layout-image`): the eight
+The table gives the figures of run 18 unless a row names another run. The
+layout picture is run 18's final layout (`make layout-image`): the eight
 SRAMs, the channels between them, and the cells of the band and the
 channels.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Block period, input always valid | at most 640 cycles | 567 cycles | sign-off `bench`, run 17, 21f1a89 |
-| Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | sign-off `bench`, run 17, 21f1a89 |
-| Output against the model | bit for bit | all bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 17, 21f1a89 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 17, 21f1a89 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 17, 21f1a89 |
-| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.364 ns, met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 17, 21f1a89 |
-| Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.025 ns at the fast corner, met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 17, 21f1a89 |
-| Recovery and removal | slack at least 0 | met in every mode (removal +0.249 ns in capture, fast) | sign-off `slack`, run 17, 21f1a89 |
-| Slew and capacitance | Liberty limits | no pin over at any corner; worst slew 0.445 ns against 0.595 (SRAM input), worst load 277.6 fF against 300 (run 16: 6 slew pins over; run 15: 2 capacitance pins over) | sign-off `electrical`, run 17, 21f1a89 |
-| Clock pin slew, typical corner | at most 150 ps (sign-off bar) | **151.7 ps** at `bist_b_data[28]` of bank pair 2, 1 of 5,669 pins over (run 16: 124.9 ps at the same pin) | sign-off `clocks`, run 17, 21f1a89 |
-| Hold at the macro inputs (DR8) | slack at least 0 | +0.030 ns fast, +0.121 ns slow, 605 hold cells | `make review-report`, run 17, 21f1a89 |
-| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.358 ns and +1.985 ns | `make review-report`, run 17, 21f1a89 |
-| Cells as placed | about 31,000 (the requirements' estimate) | 43,663 cells, 769,618 um2 without fill, 50.5% of the core with the macros, at the narrowest allowed width of 14 bits. The specification (section Size) gives the breakdown by origin | sign-off `placement`, `make size-report`, run 17, 21f1a89 |
-| Clock pin | west edge | west edge, Metal3, at the middle of the gap between bank pairs 0 and 1; mean insertion delay 2.320 ns slow, 1.031 ns fast, port registers within -0.085 to +0.021 ns of the mean | `make checks`, `make review-report`, run 17, 21f1a89 |
-| SRAM read-data nets | the SRAM's 64 fF output limit | longest 49.3 um and 12.4 fF | `make review-report`, run 17, 21f1a89 |
+| Block period, input always valid | at most 640 cycles | 567 cycles | sign-off `bench`, run 18, f03fa00 |
+| Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | sign-off `bench`, run 18, f03fa00 |
+| Output against the model | bit for bit | all bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 18, f03fa00 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 18, f03fa00 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 18, f03fa00 |
+| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.302 ns, met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 18, f03fa00 |
+| Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.027 ns at the fast corner, met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 18, f03fa00 |
+| Recovery and removal | slack at least 0 | met in every mode (removal +0.248 ns in capture, fast) | sign-off `slack`, run 18, f03fa00 |
+| Slew and capacitance | Liberty limits | **1 pin over the capacitance limit**: `fanout15816/X` 366 fF against 300 at the slow corner, 329.4 fF at the typical one; no slew or fanout miss, worst slew 0.490 ns against 0.595 (SRAM input) (run 17: none over; run 16: 6 slew pins over) | sign-off `electrical`, run 18, f03fa00 |
+| Clock pin slew, typical corner | at most 150 ps (sign-off bar) | 104.5 ps, no pin over (run 17: **151.7 ps** at `bist_b_data[28]` of bank pair 2) | sign-off `clocks`, run 18, f03fa00 |
+| Hold at the macro inputs (DR8) | slack at least 0 | +0.027 ns fast, +0.078 ns slow, 637 hold cells | `make review-report`, run 18, f03fa00 |
+| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.327 ns and +1.996 ns | `make review-report`, run 18, f03fa00 |
+| Cells as placed | about 31,000 (the requirements' estimate) | 43,846 cells, 771,579 um2 without fill, 50.5% of the core with the macros, at the narrowest allowed width of 14 bits. The specification (section Size) gives the breakdown by origin (run 17) | sign-off `placement`, `make size-report`, run 18, f03fa00 |
+| Clock pin | west edge | west edge, Metal3, at the middle of the gap between bank pairs 0 and 1; mean insertion delay 2.329 ns slow, 1.033 ns fast, port registers within -0.092 to +0.025 ns of the mean | `make checks`, `make review-report`, run 18, f03fa00 |
+| SRAM read-data nets | the SRAM's 64 fF output limit | longest 49.3 um and 12.4 fF | `make review-report`, run 18, f03fa00 |
 | Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.89% | frozen at 10e0667 |
-| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.02% | `make checks`, run 17, 21f1a89 |
-| Static IR drop | at most 3% per rail | 0.147% (1.77 mV), fed over the TopMetal1 pins | sign-off `ir`, run 17, 21f1a89 |
-| DRC, LVS, antennas, routing | clean | clean; the kit's main DRC rules (1,074 s), not its extra rules | sign-off `drc`, `lvs`, `antenna`, `routing`, run 17, 21f1a89 |
-| Power at 140 MHz on the workload | none set | 113.8 mW | sign-off `power`, run 17, 21f1a89 |
-| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make checks`, run 17, 21f1a89 |
-| No shape on TopMetal2 | none | no shape | `make checks`, run 17, 21f1a89 |
-| No control output unknown after reset (Icarus) | none | none | `make checks`, run 17, 21f1a89 |
-| Hand-off views read back | pins and port timing as the block's | pins, north order, TopMetal2 and port slacks pass (within 0.086 ns slow, 0.028 ns fast) | `make views`, run 17, 21f1a89 |
-| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL**, 27 checks pass, `clocks` fails on 1 clock pin's slew, `electrical` on run 16's stale pending row | run 17, 21f1a89 |
+| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.02% | `make checks`, run 18, f03fa00 |
+| Static IR drop | at most 3% per rail | 0.143% (1.72 mV), fed over the TopMetal1 pins | sign-off `ir`, run 18, f03fa00 |
+| DRC, LVS, antennas, routing | clean | clean; the kit's main DRC rules (935 s), not its extra rules | sign-off `drc`, `lvs`, `antenna`, `routing`, run 18, f03fa00 |
+| Power at 140 MHz on the workload | none set | 113.8 mW | sign-off `power`, run 18, f03fa00 |
+| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make checks`, run 18, f03fa00 |
+| No shape on TopMetal2 | none | no shape | `make checks`, run 18, f03fa00 |
+| No control output unknown after reset (Icarus) | none | none | `make checks`, run 18, f03fa00 |
+| Hand-off views read back | pins and port timing as the block's | pins, north order, TopMetal2 and port slacks pass (within 0.087 ns slow, 0.028 ns fast) | `make views`, run 18, f03fa00 |
+| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL**, 28 checks pass, `electrical` fails on 1 capacitance pin | run 18, f03fa00 |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
