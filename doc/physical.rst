@@ -463,7 +463,17 @@ keep the placement estimate, and the others take the extraction
 (``FLW-0991`` in the round's log). It reads them so after each of its own
 steps, after ``repair_design``, before the hold repair and after it; it then
 counts the endpoints under the hold margin and repairs again while any
-remain, for up to three passes (``FLW-0989``).
+remain, for up to three passes (``FLW-0989``). Net names are compared
+without their escapes, since the database escapes some of them
+(``bank_rd_addr\[24\]``); run 18's ECO compared them with the escapes and
+kept stale parasitics for 43 and 24 reconnected nets in its two rounds.
+
+After ``repair_design`` the round runs its driver step again, on the
+parasitics as read then: in run 18's second round ``repair_design`` put a
+``sg13g2_buf_1`` on a net of about 800 um across the macro rows that the
+estimate gave 186 fF, and the route 366 fF against the limit of 300; over 60%
+of the limit on the estimate, the step gives such a buffer the drive of four.
+This came after run 18 and has not yet been run in a whole ``make signoff``.
 
 Checks
 ------

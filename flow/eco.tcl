@@ -88,6 +88,14 @@ if {[fdps_buffer_slow_clock_pins typ 0.150] > 0} {
 }
 repair_design_helper
 fdps_read_parasitics
+# repair_design's own buffers drive nets that only the estimate knows, and the estimate is short where a net
+# runs around the macros: in run 18's second round repair_design put a sg13g2_buf_1 (fanout15816) on a net of
+# 800 um across the macro rows that the estimate gave 186 fF, and the route gave it 366 fF against the limit
+# of 300 (electrical failed). The driver step runs again on the estimate, so that such buffers get the drive
+# of four (186 fF is over its 60% of the limit).
+if {[fdps_upsize_drivers slow] > 0} {
+  fdps_read_parasitics
+}
 repair_timing_helper -setup
 # repair_design and the setup repair leave each net that they tried on the placement estimate, also where they
 # changed nothing. In the second round of trial t21 that read the hold slack of an SRAM data input at the fast

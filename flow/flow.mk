@@ -63,7 +63,8 @@ layout: place
 # 150 ps at the typical corner, which a route of run 17's ECO broke. After each edit the round reads the
 # extraction again without the nets that it made or reconnected, which keep the placement estimate
 # (flow/spef_keep.py), and after the hold repair it checks hold so and repairs again while an endpoint is under
-# the margin (up to three passes).
+# the margin (up to three passes). The driver step runs again after repair_design, on the estimate of its new
+# nets (run 18 missed the capacitance limit on a buffer that it made).
 ECO_PARASITICS = $(CURDIR)/build/signoff/eco-input
 ECO_SPEFS = "slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef"
 

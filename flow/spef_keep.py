@@ -10,13 +10,15 @@ import sys
 
 
 def plain(name):
-    """A SPEF name without its escapes, as the database writes it."""
+    """A name without its escapes."""
     return name.replace("\\", "")
 
 
 def main(nets_path, in_path, out_path):
     with open(nets_path) as handle:
-        drop = {line.strip() for line in handle if line.strip()}
+        # The database escapes some names too (bank_rd_addr\[24\] for a net named after a register
+        # bit), so both sides are compared without their escapes.
+        drop = {plain(line.strip()) for line in handle if line.strip()}
     names = {}
     dropped = set()
     kept = 0
