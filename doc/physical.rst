@@ -385,10 +385,11 @@ database under ``build/flow/results/ihp-sg13g2/fdps/base``.
      - Extraction, final report, GDS
      - ``6_final.odb``, ``6_final.gds``
    * - ``eco``
-     - Two rounds of repairs on the sign-off command's extraction of the
-       routed block, one file a corner; routing of the touched nets,
-       antenna repair, fill, report and GDS
-     - ``eco1/6_final.odb``, then ``eco/6_final.odb``
+     - Two full rounds of repairs and a drivers-only third, each on the
+       sign-off command's extraction of the layout before it, one file a
+       corner; routing of the touched nets, antenna repair, fill, report and
+       GDS
+     - ``eco1/6_final.odb``, ``eco2/6_final.odb``, then ``eco/6_final.odb``
 
 Runs use eight threads, and each stage starts again from the previous stage's
 database, so that a run repeats. Global placement is timing-driven. Setup is
@@ -473,7 +474,20 @@ parasitics as read then: in run 18's second round ``repair_design`` put a
 ``sg13g2_buf_1`` on a net of about 800 um across the macro rows that the
 estimate gave 186 fF, and the route 366 fF against the limit of 300; over 60%
 of the limit on the estimate, the step gives such a buffer the drive of four.
-This came after run 18 and has not yet been run in a whole ``make signoff``.
+
+An estimate can still be half of what the route gives where a net runs
+around the macros: over the 246 nets that run 18's second round left on the
+estimate, the route gave a median of 0.93 times the estimate and up to 2.17
+times (``fanout15830/X``: 137 fF estimated, 204 fF routed). A third round
+therefore reads the extraction of the second round's layout and only gives
+buffers and inverters over 60% of their limit the drive of four
+(``ECO_STEPS = drivers``). It makes no net, so every net that it reads is
+extracted, and it repairs hold only where an endpoint misses, since only a
+stronger driver can speed a path up; with nothing to change it leaves the
+routing as it is. On run 18's final layout (trial t26) it gave 7 buffers the
+drive of four, ``fanout15816/X`` at 366 fF among them, and 12 cells changed
+or moved; hold stayed at +0.027 ns. The driver step after ``repair_design``
+and the third round came after run 18.
 
 Checks
 ------

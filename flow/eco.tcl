@@ -79,6 +79,12 @@ source $::env(PROJECT_DIR)/flow/upsize_drivers.tcl
 if {[fdps_upsize_drivers slow] > 0} {
   fdps_read_parasitics
 }
+# ECO_STEPS = drivers: the last round, on the extraction of a layout that the full rounds left. It only gives
+# overloaded buffers and inverters the drive of four and checks hold, so that it makes no net whose load only
+# the estimate knows.
+if {$::env(ECO_STEPS) eq "drivers"} {
+  utl::info FLW 988 "ECO: drivers only"
+} else {
 if {[fdps_buffer_slow_drivers slow] > 0} {
   fdps_read_parasitics
 }
@@ -97,6 +103,7 @@ if {[fdps_upsize_drivers slow] > 0} {
   fdps_read_parasitics
 }
 repair_timing_helper -setup
+}
 # repair_design and the setup repair leave each net that they tried on the placement estimate, also where they
 # changed nothing. In the second round of trial t21 that read the hold slack of an SRAM data input at the fast
 # corner as +0.061 ns where the extraction gave -0.016 ns (a longer estimated wire, so a slower slew and a
@@ -104,10 +111,16 @@ repair_timing_helper -setup
 # parasitics are therefore read again after repair_design and before the hold repair, so that nets left as
 # they were take the extraction and only new or reconnected nets keep an estimate, and hold is read again
 # after it and repaired again while a miss remains.
-fdps_read_parasitics
-repair_timing_helper -hold
-proc fdps_hold_misses {} {
-  set margin $::env(HOLD_SLACK_MARGIN)
+# The drivers-only round repairs hold only where an endpoint misses: its input passed the full rounds' hold
+# repair at the margin, and only a stronger driver can speed a path up.
+set hold_check_margin $::env(HOLD_SLACK_MARGIN)
+if {$::env(ECO_STEPS) eq "drivers"} {
+  set hold_check_margin 0.0
+} else {
+  fdps_read_parasitics
+  repair_timing_helper -hold
+}
+proc fdps_hold_misses {margin} {
   set misses 0
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
     incr misses
@@ -116,8 +129,8 @@ proc fdps_hold_misses {} {
 }
 for {set pass 1} {1} {incr pass} {
   fdps_read_parasitics
-  set misses [fdps_hold_misses]
-  utl::info FLW 989 "ECO hold check $pass: $misses endpoints under the hold margin of $::env(HOLD_SLACK_MARGIN) ns\
+  set misses [fdps_hold_misses $hold_check_margin]
+  utl::info FLW 989 "ECO hold check $pass: $misses endpoints under $hold_check_margin ns\
     on the extraction, worst [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns."
   if {$misses == 0 || $pass == 3} {
     break
@@ -156,6 +169,8 @@ global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
 set_propagated_clock [all_clocks]
+# A drivers-only round that changed nothing leaves the routing as it is.
+if {$changed > 0} {
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter 64 -verbose 1
 # Antenna repair in rounds, as the flow's detailed routing stage does
@@ -169,6 +184,7 @@ while {[check_antennas] && $rounds < 5} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter 64 -verbose 1
   incr rounds
+}
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 filler_placement $::env(FILL_CELLS)

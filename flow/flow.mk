@@ -50,8 +50,9 @@ layout: place
 	$(MAKE) cts grt route finish
 
 # TIMING ECO
-# Repairs on the routed database in two rounds, each written as the fill stage of a flow variant (eco1 from
-# base, then eco from eco1) whose report and GDS stages then run as in the base flow. Each round reads the
+# Repairs on the routed database in two full rounds and a drivers-only third, each written as the fill stage
+# of a flow variant (eco1 from base, eco2 from eco1, eco from eco2) whose report and GDS stages then run as in
+# the base flow. Each round reads the
 # sign-off command's own extraction of the layout before it, one file a corner. On run 07 one round took
 # setup from -1.914 ns (194 endpoints) to -0.733 ns (13), since the nets that it makes are only estimated.
 # The rounds repair at all three corners, since the SRAM pins' capacitance limit binds at the typical and fast
@@ -64,11 +65,15 @@ layout: place
 # extraction again without the nets that it made or reconnected, which keep the placement estimate
 # (flow/spef_keep.py), and after the hold repair it checks hold so and repairs again while an endpoint is under
 # the margin (up to three passes). The driver step runs again after repair_design, on the estimate of its new
-# nets (run 18 missed the capacitance limit on a buffer that it made).
+# nets (run 18 missed the capacitance limit on a buffer that it made). The estimate of a net that a round
+# makes can still be half of what its route gives around the macros (run 18: 186 fF estimated, 366 fF routed),
+# so the third round reads the extraction of the second's layout and only gives buffers and inverters over 60%
+# of their limit the drive of four, makes no new net, and repairs hold only where an endpoint misses (trial
+# t26 on run 18's final layout: 7 drivers, fanout15816/X among them).
 ECO_PARASITICS = $(CURDIR)/build/signoff/eco-input
 ECO_SPEFS = "slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef"
 
-# $(1): the variant to repair, $(2): the variant to write
+# $(1): the variant to repair, $(2): the variant to write, $(3): all or drivers (the steps of eco.tcl)
 define eco_round
 	$(SIGNOFF) run signoff/fdps.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(1) \
 	  --out $(ECO_PARASITICS)/$(2) -j $(NUM_CORES)
@@ -77,14 +82,15 @@ define eco_round
 	cp $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(1)/6_final.sdc $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(2)/6_0_eco.sdc
 	cp $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(1)/6_final.sdc $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(2)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=$(2) MATCH_CELL_FOOTPRINT=0 SETUP_SLACK_MARGIN=0.05 CAP_MARGIN=30 SLEW_MARGIN=30 \
-	  CORNERS="slow fast typ" ECO_SPEF_DIR=$(ECO_PARASITICS)/$(2)/parasitics ECO_SPEFS=$(ECO_SPEFS) \
+	  CORNERS="slow fast typ" ECO_SPEF_DIR=$(ECO_PARASITICS)/$(2)/parasitics ECO_SPEFS=$(ECO_SPEFS) ECO_STEPS=$(3) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
 endef
 
 eco:
-	$(call eco_round,base,eco1)
-	$(call eco_round,eco1,eco)
+	$(call eco_round,base,eco1,all)
+	$(call eco_round,eco1,eco2,all)
+	$(call eco_round,eco2,eco,drivers)
 
 # Small picture of the final layout, cells and macros without wires, written to runs/layout.png in 16 colours
 # (ImageMagick's convert)

@@ -116,7 +116,7 @@ off.
 | `make vectors` | Writes the bench vectors in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
 | `make layout` | Placement, clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Timing ECO on the routed database in two rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1` and `eco` with their own report and GDS. Each round first gives heavily loaded buffers and inverters the drive of four, buffers weak drivers and macro inputs of slow nets, and puts a clock buffer before clock pins near the clock slew bar (`flow/upsize_drivers.tcl`), then repairs design rules, setup and hold |
+| `make eco` | Timing ECO on the routed database in three rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1`, `eco2` and `eco` with their own report and GDS. Each full round first gives heavily loaded buffers and inverters the drive of four, buffers weak drivers and macro inputs of slow nets, and puts a clock buffer before clock pins near the clock slew bar (`flow/upsize_drivers.tcl`), then repairs design rules, setup and hold; the third only gives overloaded buffers and inverters the drive of four and repairs hold where an endpoint misses |
 | `make signoff` | The whole flow and the ECO, then the hand-off views, `signoff run --record` on the ECO's layout (which can then hold committed views to the ones just built), the own checks (`make checks`), and the review and size reports on sign-off's extraction |
 | `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, and the floorplan check on the routed database |
 | `make review-report` | Clock arrivals at the registers and SRAMs, the longest net at each SRAM pin group, and the slack of the review findings DR7 and DR8, one session a corner (`REVIEW_SPEF_DIR` names sign-off's extraction) |
