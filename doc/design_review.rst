@@ -6,12 +6,9 @@ and worked from the requirements and the plan alone. They worked concrete
 cases through it and reported only faults that they could show. A second
 reading of the plan added three more cases (R1 to R3), and a reading of the
 routed layout seven more (C1 to C7). The table keeps every
-fault that held, its fix, the test or run that covers it, and its result in
-run 17, a ``make signoff`` from a clean checkout (commit 21f1a89,
-SIGNOFF FAIL on one clock pin's slew and a stale pending row), unless
-another run is named. Run 18 (commit f03fa00, SIGNOFF FAIL on one
-capacitance pin) came later; its results for C7 are given in that row, and
-the other rows are not yet brought up to it.
+fault that held, its fix, the test or run that covers it, and its result at
+release 1.0: run 19, a ``make signoff`` from a clean checkout of commit
+7f42844 that ended in SIGNOFF PASS, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +19,7 @@ the other rows are not yet brought up to it.
      - Severity
      - Fix
      - Covered by
-     - Result at run 17 (21f1a89)
+     - Result at release 1.0 (run 19, 7f42844)
    * - DR1
      - Dropping the first 64 samples keeps the wrapped ends of the zero-phase
        response: 24 to 9.7 dB SNR at n = 252 to 255 against a long-block
@@ -31,7 +28,8 @@ the other rows are not yet brought up to it.
      - Keep n = 32 to 223, dropping 32 samples at each end.
      - Model test of the block method against one long-block reference, with
        an SNR floor at every kept position. Bit-exact bench comparison.
-     - Passes: model tests (CI at 25e0590) and every bench run bit for bit.
+     - Passes: model tests (CI at 9bdb2d2; the model and its tests are
+       unchanged at the release) and every bench run bit for bit.
    * - DR2
      - With the input always valid, a block waits about 440 cycles for the
        engine, so its latency nears 1,000 cycles.
@@ -69,7 +67,7 @@ the other rows are not yet brought up to it.
      - Four real weight multipliers shared over the two cycles of pass X, and
        three-product complex multipliers.
      - Cell counts at first synthesis and first placement in the run records.
-     - 33,978 logic cells synthesised, 43,663 placed (``make size-report``).
+     - 33,978 logic cells synthesised, 43,838 placed (``make size-report``).
    * - DR6
      - Sizing at synthesis lands about 15% over when placed, and sizing the
        core before scan gives 47.7% utilisation.
@@ -77,7 +75,8 @@ the other rows are not yet brought up to it.
      - Count at synthesis and at placement. Size the core from the netlist
        that the floorplan sees, scan flops included.
      - Floorplan check in CI (utilisation), cell counts in the run records.
-     - Floorplan check passes (CI at 25e0590); 50.5% of the core used.
+     - Floorplan check passes on run 19's routed layout; 50.5% of the core
+       used.
    * - DR7
      - B_DOUT registered only at the south edge misses setup by about 0.8 ns
        on BIST read-back.
@@ -85,7 +84,7 @@ the other rows are not yet brought up to it.
      - Register every B_DOUT pin at the macro, as for A_DOUT.
      - Setup of the read-back paths at the slow corner in the placed timing
        report.
-     - Met: +1.358 ns and +1.985 ns.
+     - Met: +1.217 ns and +2.002 ns.
    * - DR8
      - The slow corner asks for 0.95 to 1.38 ns of hold at the macro inputs,
        and short or BIST paths arrive too early.
@@ -93,7 +92,7 @@ the other rows are not yet brought up to it.
      - Budget hold delay at every macro input, or clock the macros early.
      - Hold at the macro pins at both corners after the clock tree, with the
        count of hold cells.
-     - Met: +0.030 ns fast, +0.121 ns slow, 605 hold cells.
+     - Met: +0.040 ns fast, +0.101 ns slow, 678 hold cells.
    * - DR9
      - All seven passes drain their pipelines, and pass X is deeper, so a
        block takes about 555 cycles.
@@ -106,7 +105,7 @@ the other rows are not yet brought up to it.
      - low
      - Twiddles carry 12 fraction bits, so every quarter turn is exact.
      - Model test of the table at W0 and the quarter turns.
-     - Passes: model test (CI at 25e0590).
+     - Passes: model test (CI at 9bdb2d2, unchanged at the release).
    * - R1
      - Eight passes that each divide by 4 leave a full-scale constant input at
        96 of 32767 at the output, so the output saturation can never act.
@@ -114,7 +113,8 @@ the other rows are not yet brought up to it.
      - The output stage shifts left by 24 - W bits before it saturates.
      - Model test of the output level against an unscaled floating-point
        filter. Bench run ``stalls`` with full-scale inputs that saturate.
-     - Passes: model test (CI at 25e0590) and ``stalls``.
+     - Passes: model test (CI at 9bdb2d2, unchanged at the release) and
+       ``stalls``.
    * - R2
      - With one flag per table word, a short packet of bins 0 to 63 flags
        words that also hold bins 64 to 127, so their new weights are dropped
@@ -149,9 +149,10 @@ the other rows are not yet brought up to it.
        layout in ``make checks``), seen to fail on run 11's layout with the
        pin on the south edge. Clock insertion delay, spread and port
        registers against the mean in ``make review-report``.
-     - Passes: floorplan check with the corridor; sign-off ``clocks`` on
-       the tree and port skew. ``clocks`` fails on one register clock pin's
-       slew (151.7 ps against 150 at the typical corner).
+     - Passes: floorplan check with the corridor; sign-off ``clocks``
+       (tree, port skew, clock pin slew at most 104.9 ps against 150; run
+       17 had failed one pin at 151.7 ps). Mean insertion delay 2.329 ns
+       slow, 1.033 ns fast; port registers -0.087 to +0.024 ns of the mean.
    * - C2
      - The release of ``rst_n`` missed removal at the reset synchroniser in
        capture mode at the fast corner (-0.024 ns in run 14), because the flow
@@ -163,7 +164,8 @@ the other rows are not yet brought up to it.
        tree, global routing and the ECO repair it. The function exception
        and its reason stay in the sign-off constraints.
      - Sign-off ``slack`` in capture mode at the fast corner.
-     - Met: hold and removal in every mode, +0.025 ns at the fast corner.
+     - Met: hold and removal in every mode; removal +0.249 ns in capture at
+       the fast corner, hold +0.036 ns.
    * - C3
      - An ``A_DOUT`` net of bank 0 set 1 loaded its pin with 70.4 fF against
        the SRAM's limit of 64 fF after the ECO (run 14), since placement left
@@ -173,9 +175,9 @@ the other rows are not yet brought up to it.
        to the macro before global placement.
      - Sign-off ``electrical``. Longest ``DOUT`` net of each macro in
        ``make review-report``.
-     - Met at the SRAM outputs: longest read-data net 49.3 um, 12.4 fF.
+     - Met at the SRAM outputs: longest read-data net 43.3 um, 10.1 fF.
        ``electrical`` passes at every pin (run 16 had 6 slew pins over, two
-       of them SRAM data inputs).
+       of them SRAM data inputs, and run 18 one capacitance pin).
    * - C4
      - ``signoff/pending`` held rows under which nothing failed any longer.
      - low
@@ -183,21 +185,22 @@ the other rows are not yet brought up to it.
      - The whole sign-off run, which fails a pending row under which nothing
        fails.
      - Run 17 failed the row that run 16 had left, under which nothing
-       failed any more; ``signoff/pending`` now holds run 17's one failing
-       item.
+       failed any more. Run 19 ran with ``signoff/pending`` empty and
+       passed; it is empty at the release.
    * - C5
      - The planned size of about 31,000 cells is far below what the layout
        holds at the narrowest allowed width.
      - low
      - The specification gives a measured breakdown of the routed block.
      - ``make size-report``.
-     - Done: breakdown in the specification (section Size).
+     - Done: breakdown in the specification (section Size, run 17); run 19
+       places 43,838 cells.
    * - C6
      - The outline was frozen with the RTL but no limit held it.
      - low
      - The locked limits cap the die area at 3,129,732 um\ :sup:`2`.
      - Sign-off ``lock`` and the die-area figure.
-     - Passes: ``lock``, ``goals`` (die 3,129,731 um\ :sup:`2`).
+     - Passes in run 19: ``lock``, ``goals`` (die 3,129,731 um\ :sup:`2`).
    * - C7
      - Thin margins: function hold at the fast corner +0.021 ns and hold at the
        macro inputs +0.004 ns with 692 hold buffers (run 14 and run 12).
@@ -210,7 +213,9 @@ the other rows are not yet brought up to it.
        the cause was the ECO reading untouched nets on the placement
        estimate after ``repair_design``. Run 18, with parasitics matched to
        the edits: +0.027 ns at the fast corner, +0.027 ns fast and +0.078 ns
-       slow at the macro inputs (637 hold cells), met in every mode.
+       slow at the macro inputs (637 hold cells), met in every mode. Run 19:
+       +0.036 ns at the fast corner, +0.040 ns fast and +0.101 ns slow at the
+       macro inputs (678 hold cells), met in every mode; setup +0.165 ns.
 
 The suspicions that did not hold up were bank conflicts, the digit order of
 the transforms, packets that straddle a swap, deadlock between loader, engine

@@ -37,13 +37,10 @@ equal to the rebuilt ones.
      - ``fdps_north_pins.csv``
      - Pin, layer and position of every north pin, as recorded at freeze
 
-The figures below come from run 16, ``make signoff`` from a clean checkout
-of commit cd6bfd5, unless another run is named. Its views were
-written again on the same final layout by ``make views`` with the views
-script of commit 25e0590.
-Run 16 is not signed off: 6 pins miss the slew limit at the slow corner
-(runs/16_clean_signoff_driver_swap.rst), so these views are not yet the
-release's.
+The figures below come from run 19, ``make signoff`` from a clean checkout
+of commit 7f42844, which ended in SIGNOFF PASS and built these views
+(runs/19_clean_signoff_pass.rst), unless another run is named. The LEF and
+both Liberty models of that run are committed under ``views/``.
 
 Outline and placement
 ---------------------
@@ -114,13 +111,13 @@ holds for the top's straps and rings over the block as well as elsewhere.
      - Run, check
    * - Power at 140 MHz on the workload
      - 113.8 mW (estimate)
-     - run 16, sign-off ``power``
+     - run 19, sign-off ``power``
    * - Static IR drop, fed over the TopMetal1 pins
-     - 0.164%, 1.97 mV (estimate)
-     - run 16, sign-off ``ir``
+     - 0.147%, 1.76 mV (estimate)
+     - run 19, sign-off ``ir``
    * - Leakage in the timing models
-     - 58.4 uW slow, 27.4 uW fast (estimate)
-     - run 16, ``make views``
+     - 58.7 uW slow, 27.5 uW fast (estimate)
+     - run 19, ``make views``
 
 The figures are estimates because the SRAMs enter them through their
 Liberty models and LEF abstracts, whose internal grid the drop analysis does
@@ -138,7 +135,7 @@ macro sees every edge during scan test.
 
 The insertion delay from the pin to the clock pins, late rising edge with
 the block's 5% OCV derates and a ``sg13g2_buf_4`` driving the pin, on the
-sign-off extraction (``make review-report``, run 16):
+sign-off extraction (``make review-report``, run 19):
 
 .. list-table::
    :header-rows: 1
@@ -147,14 +144,14 @@ sign-off extraction (``make review-report``, run 16):
      - Registers: shortest, mean, longest
      - SRAM clock pins: shortest, mean, longest
    * - Slow, 1.08 V, 125 C
-     - 2.121, 2.333, 2.897 ns
-     - 1.874, 1.945, 1.994 ns
+     - 2.121, 2.329, 2.863 ns
+     - 1.773, 1.948, 2.066 ns
    * - Fast, 1.32 V, -40 C
-     - 0.939, 1.035, 1.349 ns
-     - 0.841, 0.889, 0.929 ns
+     - 0.939, 1.033, 1.335 ns
+     - 0.785, 0.894, 0.970 ns
 
-The registers of the ports lie within -0.071 to +0.035 ns of the mean at the
-slow corner and -0.039 to +0.023 ns at the fast one.
+The registers of the ports lie within -0.087 to +0.024 ns of the mean at the
+slow corner and -0.046 to +0.017 ns at the fast one.
 The port budgets count from the mean arrival, so the top sees the block's
 ports as if they were clocked that much after its own edge at the pin.
 
@@ -233,7 +230,7 @@ and both ends of every chain lie near the south edge.
    * - 1, 3, 4, 6, 7
      - 709 each
 
-The lengths are those that ``make scan-check`` traced and shifted on run 16.
+The lengths are those that ``make scan-check`` traced and shifted on run 19.
 Chains shift at 25 MHz with ``test_mode``, ``scan_en`` and ``rst_n`` high.
 Capture runs at 25 MHz with ``test_mode`` high and ``scan_en`` low. In
 function both ``test_mode`` and ``scan_en`` must be held low.
@@ -278,7 +275,7 @@ contains the insertion delay, which makes the bound about 2 ns too easy at
 the slow corner. The top must keep the bound itself: its own delay to the
 ``rst_n`` pin plus the block's delay from the pin to the synchroniser must
 stay within one period. The block takes 1.08 ns of the 7.14 ns at the slow
-corner and 0.44 ns at the fast corner, its setup included (run 16).
+corner and 0.44 ns at the fast corner, its setup included (run 19).
 
 ``make views`` reads the views back in a top that holds the block as its one
 instance, from the LEF and each Liberty model, timed with ``fdps_func.sdc``
@@ -295,11 +292,11 @@ pins compares the LEF with the GDS and the north order with the
 specification. The timing check was seen to fail on a model whose arcs at
 ``m_axis_tvalid`` were made 60 ps slower (-0.067 ns at the fast corner).
 
-On run 16's final layout the top read the port slacks as follows (top less
+On run 19's final layout the top read the port slacks as follows (top less
 block, 214 input and 139 output slacks at each corner), and the check
-passed; on run 15's layout the ranges were the same within 2 ps. The fast
+passed; on runs 16 and 18 the ranges were the same within 2 ps. The fast
 corner, where hold is judged, is within 28 ps; at the slow corner the top
-reads input hold up to 0.088 ns better than the block does.
+reads input hold up to 0.087 ns better than the block does.
 
 .. list-table::
    :header-rows: 1
@@ -310,15 +307,15 @@ reads input hold up to 0.088 ns better than the block does.
      - Output setup
      - Output hold
    * - Slow
-     - -0.053 to -0.028 ns
-     - +0.069 to +0.088 ns
-     - -0.004 to +0.052 ns
+     - -0.054 to -0.027 ns
+     - +0.069 to +0.087 ns
+     - -0.005 to +0.051 ns
      - -0.035 to +0.010 ns
    * - Fast
-     - +0.000 to +0.004 ns
+     - -0.001 to +0.004 ns
      - +0.005 to +0.011 ns
      - -0.028 to -0.005 ns
-     - +0.009 to +0.027 ns
+     - +0.008 to +0.027 ns
 
 The models written before the derates were annotated (run 14) read input
 setup up to 0.407 ns and output hold up to 0.407 ns better than the block at

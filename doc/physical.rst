@@ -459,9 +459,11 @@ its 8 loads read its old 45 fF net, the slew at an SRAM byte-mask input read
 0.058 ns. Each round therefore records every net's pins as the extraction
 holds them, and whenever it reads the parasitics again
 (``fdps_read_parasitics``), it drops the nets that are new, reconnected or
-gone from a copy of each corner's extraction (``flow/spef_keep.py``): those
-keep the placement estimate, and the others take the extraction
-(``FLW-0991`` in the round's log). It reads them so after each of its own
+gone from a copy of each corner's extraction (``flow/spef_keep.py``), and
+the others take the extraction (``FLW-0991`` in the round's log). The nets
+dropped were meant to keep the placement estimate, but ``read_spef`` takes
+every net that its file leaves out off the estimate as well, so in the
+round's own timing they carry no wire at all (below). It reads them so after each of its own
 steps, after ``repair_design``, before the hold repair and after it; it then
 counts the endpoints under the hold margin and repairs again while any
 remain, for up to three passes (``FLW-0989``). Net names are compared
@@ -473,7 +475,22 @@ After ``repair_design`` the round runs its driver step again, on the
 parasitics as read then: in run 18's second round ``repair_design`` put a
 ``sg13g2_buf_1`` on a net of about 800 um across the macro rows that the
 estimate gave 186 fF, and the route 366 fF against the limit of 300; over 60%
-of the limit on the estimate, the step gives such a buffer the drive of four.
+of the limit on the estimate, the step was to give such a buffer the drive
+of four. Since the new nets read with no wire, it takes none of them.
+
+**Weakness: new and reconnected nets read with no wire.** Found in trial
+t25 (run 19's record) after run 19 had started. The hold checks after the
+repair (``FLW-0989``) then read misses that the repair itself, which
+estimates the nets that it touches, does not see: in run 19, 21 endpoints at
+-0.110 ns in round 1 and 10 at -0.054 ns in round 2, left as they were; in
+t25 the worst, an SRAM BIST data input, read +0.041 ns once its driving net
+was estimated (130 fF of wire in place of 0). Sign-off judges the final
+layout on its own extraction, so its verdict does not rest on these
+readings. Estimating each dropped net on its own after the reading
+(``est::estimate_parasitic_net``, then ``sta::delays_invalid``) makes the
+checks read what the repair reads; trial t27 ran round 2 so and passed the
+sign-off layout and timing checks, with hold at +0.007 ns against t25's
++0.014 ns. It is not in the flow.
 
 An estimate can still be half of what the route gives where a net runs
 around the macros: over the 246 nets that run 18's second round left on the
@@ -486,8 +503,23 @@ extracted, and it repairs hold only where an endpoint misses, since only a
 stronger driver can speed a path up; with nothing to change it leaves the
 routing as it is. On run 18's final layout (trial t26) it gave 7 buffers the
 drive of four, ``fanout15816/X`` at 366 fF among them, and 12 cells changed
-or moved; hold stayed at +0.027 ns. The driver step after ``repair_design``
-and the third round came after run 18.
+or moved; sign-off's layout and timing checks then passed, hold at +0.025 ns
+at the fast corner. The driver step after ``repair_design`` and the third
+round came after run 18; run 19 ran them. There the third round found no
+buffer or inverter over its limit on the second round's extraction (the
+heaviest at 207.5 fF of 300), gave 8 the drive of four, changed or moved 19
+cells and routed 36 nets again; hold read +0.033 ns there, and sign-off
+passed every check.
+
+The outputs closest to their capacitance limit are then register outputs,
+which no step takes: the SRAM read-data and BIST read-back registers stand
+at the macro pins and drive nets across the rows, and ``repair_design``
+leaves them. On run 18's final layout 87 flop outputs were over 60% of their
+limit of 300 fF and 5 over 90% (297.1 fF at worst). Trial t28 let the third
+round also swap ``sg13g2_sdfrbpq_1`` for ``sg13g2_sdfrbpq_2`` (limit 600 fF,
+the same clock pin capacitance) over 60%: 84 flops, every cell output then
+below 83% of its limit, setup +0.672 ns where t26 had +0.304 ns, hold +0.029
+ns. It is not in the flow.
 
 Checks
 ------

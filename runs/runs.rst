@@ -200,3 +200,13 @@ without fill.
      - 0 (sign-off)
      - 771,579
      - ``18_clean_signoff_matched_parasitics.rst``
+   * - 19
+     - 7f42844
+     - make signoff from a clean checkout, uninterrupted: GDS, two ECO rounds and a drivers-only third, views, whole sign-off: **SIGNOFF PASS**
+     - +0.165 (sign-off)
+     - 0 (sign-off)
+     - +0.036 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 772,016
+     - ``19_clean_signoff_pass.rst``

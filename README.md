@@ -8,75 +8,74 @@ which 192 samples are kept: 4/3 samples per symbol. One radix-4 and radix-3
 butterfly engine does all eight passes out of eight two-port 256x32 SRAMs in
 two sets of four banks, which swap roles every block.
 
-![Cells and macros of the final layout, run 18](runs/layout.png)
+![Cells and macros of the final layout, run 19](runs/layout.png)
 
-## Status
+## Status: release 1.0, signed off
 
-The RTL is frozen at commit 5b5af20, and the outline (2237.76 x 1398.60 um,
-45.89% starting utilisation) and the north pin order are written into the
-specification. The block is **not signed off**, and release 1.0 is not made.
+**SIGNOFF PASS** at `fdps`, 140 MHz, from run 19: `make signoff
+NUM_CORES=8` from a clean checkout of commit 7f42844 with an empty build
+folder, run once from start to end with nothing done by hand (4 h 51 min:
+flow 103 min, three ECO rounds 2 h 42 min, views 8 min, sign-off 16 min).
+All 29 checks that apply pass (frozen, rebuilt, levels, faults and record do
+not apply to that run), and the own checks, the views' read-back and the
+review and size reports pass (runs/19_clean_signoff_pass.rst).
 
-* Run 18 is `make signoff NUM_CORES=8` from a clean checkout of commit
-  f03fa00, run once from start to end with nothing done by hand (5 h 1 min:
-  flow 97 min, ECO 2 h 56 min, sign-off 15 min). It ends **SIGNOFF FAIL**:
-  28 checks pass, among them slack (setup +0.302 ns, hold +0.027 ns at the
-  fast corner, met in every mode), clocks (worst clock pin 104.5 ps), DRC,
-  LVS, antenna, routing and IR. `electrical` fails on **one capacitance
-  pin, 366 fF against 300 at the slow corner** (329.4 fF at the typical
-  one): a `sg13g2_buf_1` that the ECO's second round put on an 800 um net
-  across the macro rows, which the placement estimate gave 186 fF. The own
-  checks pass, and the views' read-back passes
-  (runs/18_clean_signoff_matched_parasitics.rst).
-* Run 17's clock pin miss and trial t21's hold misses at the SRAM inputs are
-  closed in run 18: the ECO now reads the extraction again after each edit,
-  with the nets that it made or reconnected on the placement estimate
-  (`flow/spef_keep.py`), and checks hold on that reading after the repair.
-* Committed after run 18 and not yet run in a whole `make signoff`: the ECO
-  runs its driver step again after `repair_design`, which would have given
-  that buffer the drive of four, and `flow/spef_keep.py` compares net names
-  without their escapes (it kept stale parasitics for 43 and 24 reconnected
-  nets in run 18's two rounds). The head is therefore not the commit of
-  run 18's figures.
-* `signoff/pending` lists run 18's capacitance miss, the only check that
-  fails.
-* The views are not committed and `[[rebuilt]]` lists none: they come from
-  the run that is signed off.
-* The sign-off run leaves out the kit's extra DRC rules, as a release of over
-  10,000 cells does (1 h 53 min of DRC on this die); runs 10 and 12 ran them
-  and passed.
+Release 1.0 is the commit tagged `v1.0`, which adds to 7f42844 only the
+record of run 19, its figures, the layout picture, the documents, and the
+LEF and Liberty models of run 19 under `views/` with their `[[rebuilt]]`
+entries; the RTL, constraints, flow and sign-off settings are those of
+7f42844. The release bars (`signoff run signoff/fdps.toml --release`) run
+at that commit on run 19's build; the run record gives their verdict.
 
-The table gives the figures of run 18 unless a row names another run. The
-layout picture is run 18's final layout (`make layout-image`): the eight
-SRAMs, the channels between them, and the cells of the band and the
-channels.
+* The RTL is frozen at commit 5b5af20, and the outline (2237.76 x 1398.60
+  um, 45.89% starting utilisation) and the north pin order are written into
+  the specification.
+* `signoff/pending` is empty.
+* The sign-off run leaves out the kit's extra DRC rules, as a release of
+  over 10,000 cells does (1 h 53 min of DRC on this die); runs 10 and 12 ran
+  them and passed.
+* Known weaknesses of the release's ECO, found by trials beside run 19 and
+  left out of it (doc/physical.rst, section on the timing ECO): the nets that
+  a round makes or reconnects read with no wire in the round's own timing,
+  so its hold checks after the repair read misses that are not there and
+  its driver step after `repair_design` takes none of the new nets; and no
+  step takes register outputs near their capacitance limit, the worst at
+  286.8 fF of 300 in run 19. Trials t27 and t28 tried fixes for both.
+* Margins to watch: hold +0.036 ns at the fast corner, +0.040 ns at the
+  macro inputs; setup +0.165 ns.
+
+The table gives the figures of run 19 (commit 7f42844) unless a row names
+another run. The layout picture is run 19's final layout (`make
+layout-image`): the eight SRAMs, the channels between them, and the cells of
+the band and the channels.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Block period, input always valid | at most 640 cycles | 567 cycles | sign-off `bench`, run 18, f03fa00 |
-| Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | sign-off `bench`, run 18, f03fa00 |
-| Output against the model | bit for bit | all bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 18, f03fa00 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 18, f03fa00 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 18, f03fa00 |
-| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.302 ns, met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 18, f03fa00 |
-| Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.027 ns at the fast corner, met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 18, f03fa00 |
-| Recovery and removal | slack at least 0 | met in every mode (removal +0.248 ns in capture, fast) | sign-off `slack`, run 18, f03fa00 |
-| Slew and capacitance | Liberty limits | **1 pin over the capacitance limit**: `fanout15816/X` 366 fF against 300 at the slow corner, 329.4 fF at the typical one; no slew or fanout miss, worst slew 0.490 ns against 0.595 (SRAM input) (run 17: none over; run 16: 6 slew pins over) | sign-off `electrical`, run 18, f03fa00 |
-| Clock pin slew, typical corner | at most 150 ps (sign-off bar) | 104.5 ps, no pin over (run 17: **151.7 ps** at `bist_b_data[28]` of bank pair 2) | sign-off `clocks`, run 18, f03fa00 |
-| Hold at the macro inputs (DR8) | slack at least 0 | +0.027 ns fast, +0.078 ns slow, 637 hold cells | `make review-report`, run 18, f03fa00 |
-| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.327 ns and +1.996 ns | `make review-report`, run 18, f03fa00 |
-| Cells as placed | about 31,000 (the requirements' estimate) | 43,846 cells, 771,579 um2 without fill, 50.5% of the core with the macros, at the narrowest allowed width of 14 bits. The specification (section Size) gives the breakdown by origin (run 17) | sign-off `placement`, `make size-report`, run 18, f03fa00 |
-| Clock pin | west edge | west edge, Metal3, at the middle of the gap between bank pairs 0 and 1; mean insertion delay 2.329 ns slow, 1.033 ns fast, port registers within -0.092 to +0.025 ns of the mean | `make checks`, `make review-report`, run 18, f03fa00 |
-| SRAM read-data nets | the SRAM's 64 fF output limit | longest 49.3 um and 12.4 fF | `make review-report`, run 18, f03fa00 |
+| Block period, input always valid | at most 640 cycles | 567 cycles | sign-off `bench`, run 19, 7f42844 |
+| Latency, last symbol to first sample | at most 700 cycles | 575 cycles, also at the rated input rate | sign-off `bench`, run 19, 7f42844 |
+| Output against the model | bit for bit | all bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 19, 7f42844 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 19, 7f42844 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants`, run 19, 7f42844 |
+| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.165 ns, met in every mode (run 10: **-1.971 ns**, 185 endpoints) | sign-off `slack`, run 19, 7f42844 |
+| Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.036 ns at the fast corner, +0.101 ns at the slow one, met in every mode (run 10: **-0.028 ns**, 6 endpoints) | sign-off `slack`, run 19, 7f42844 |
+| Recovery and removal | slack at least 0 | met in every mode (removal +0.249 ns in capture, fast) | sign-off `slack`, run 19, 7f42844 |
+| Slew and capacitance | Liberty limits | no pin over: worst slew 0.446 ns against 0.595 (SRAM input), worst capacitance 286.8 fF against 300 (a register output) (run 18: **366 fF** on one buffer) | sign-off `electrical`, run 19, 7f42844 |
+| Clock pin slew, typical corner | at most 150 ps (sign-off bar) | 104.9 ps, no pin over (run 17: **151.7 ps**) | sign-off `clocks`, run 19, 7f42844 |
+| Hold at the macro inputs (DR8) | slack at least 0 | +0.040 ns fast, +0.101 ns slow, 678 hold cells | `make review-report`, run 19, 7f42844 |
+| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.217 ns and +2.002 ns | `make review-report`, run 19, 7f42844 |
+| Cells as placed | about 31,000 (the requirements' estimate) | 43,838 cells, 772,016 um2 without fill, 50.5% of the core with the macros, at the narrowest allowed width of 14 bits. The specification (section Size) gives the breakdown by origin (run 17) | sign-off `placement`, `make size-report`, run 19, 7f42844 |
+| Clock pin | west edge | west edge, Metal3, at the middle of the gap between bank pairs 0 and 1; mean insertion delay 2.329 ns slow, 1.033 ns fast, port registers within -0.087 to +0.024 ns of the mean | `make checks`, `make review-report`, run 19, 7f42844 |
+| SRAM read-data nets | the SRAM's 64 fF output limit | longest 43.3 um and 10.1 fF | `make review-report`, run 19, 7f42844 |
 | Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, 45.89% | frozen at 10e0667 |
-| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.02% | `make checks`, run 18, f03fa00 |
-| Static IR drop | at most 3% per rail | 0.143% (1.72 mV), fed over the TopMetal1 pins | sign-off `ir`, run 18, f03fa00 |
-| DRC, LVS, antennas, routing | clean | clean; the kit's main DRC rules (935 s), not its extra rules | sign-off `drc`, `lvs`, `antenna`, `routing`, run 18, f03fa00 |
-| Power at 140 MHz on the workload | none set | 113.8 mW | sign-off `power`, run 18, f03fa00 |
-| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make checks`, run 18, f03fa00 |
-| No shape on TopMetal2 | none | no shape | `make checks`, run 18, f03fa00 |
-| No control output unknown after reset (Icarus) | none | none | `make checks`, run 18, f03fa00 |
-| Hand-off views read back | pins and port timing as the block's | pins, north order, TopMetal2 and port slacks pass (within 0.087 ns slow, 0.028 ns fast) | `make views`, run 18, f03fa00 |
-| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF FAIL**, 28 checks pass, `electrical` fails on 1 capacitance pin | run 18, f03fa00 |
+| Global-route congestion | at most 1% of gcells on Metal2 to Metal5 above 90% of their tracks | 0.02% | `make checks`, run 19, 7f42844 |
+| Static IR drop | at most 3% per rail | 0.147% (1.76 mV), fed over the TopMetal1 pins | sign-off `ir`, run 19, 7f42844 |
+| DRC, LVS, antennas, routing | clean | clean; the kit's main DRC rules (921 s), not its extra rules | sign-off `drc`, `lvs`, `antenna`, `routing`, run 19, 7f42844 |
+| Power at 140 MHz on the workload | none set | 113.8 mW | sign-off `power`, run 19, 7f42844 |
+| Scan shift through every chain | all chains shift | 8 chains of 708 or 709 flops shift their traced length | `make checks`, run 19, 7f42844 |
+| No shape on TopMetal2 | none | no shape | `make checks`, run 19, 7f42844 |
+| No control output unknown after reset (Icarus) | none | none | `make checks`, run 19, 7f42844 |
+| Hand-off views read back | pins and port timing as the block's | pins, north order, TopMetal2 and port slacks pass (within 0.087 ns slow, 0.028 ns fast) | `make views`, run 19, 7f42844 |
+| Sign-off | SIGNOFF PASS at 140 MHz | **SIGNOFF PASS**, 29 checks pass | run 19, 7f42844 |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
@@ -97,6 +96,7 @@ QPSK (model test, doc/model.rst).
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, physical design, verification, design review |
 | `runs/` | Run table, run records and the layout picture |
+| `views/` | The LEF and the slow and fast Liberty models of the release, as `make views` wrote them (generated) |
 
 ## Tools
 
