@@ -230,6 +230,59 @@ one-instance top's port slacks lie within +0.0869 ns of the block's at the
 slow corner (hold at ``s_axis_tdata[9]``) and -0.0277 ns at the fast corner
 (tolerances 0.10 and 0.04 ns). The LEF and both Liberty models are committed
 under ``views/`` from this run, with ``[[rebuilt]]`` entries.
+Release bars
+------------
+
+The release commit e4f2ed2 (tag ``v1.0``) adds to 7f42844 the record of this
+run, its figures, the documents, and this run's LEF and Liberty models under
+``views/`` with three ``[[rebuilt]]`` entries. ``signoff run
+signoff/fdps.toml --release`` at e4f2ed2, in the run's checkout on its build
+folder (6 threads), held the committed views to the built ones and the
+figures to ``runs/signoff.csv``, and leaves out the kit's extra DRC rules,
+as a release of over 10,000 cells does:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  bench        14 of 14 items passed, 26 s
+   PASS  structure    6 of 6 items passed, 34 s
+   PASS  antenna      1 of 1 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 117 s
+   PASS  coverage     3 of 3 items passed, 120 s
+   PASS  crossings    6 of 6 items passed, 135 s
+   PASS  placement    3 of 3 items passed, 151 s
+   PASS  grid         7 of 7 items passed, 181 s
+   PASS  parasitics   3 of 3 items passed, 276 s
+   PASS  electrical   28 of 28 items passed, 277 s
+   PASS  slack        57 of 57 items passed, 282 s
+   PASS  corners      15 of 15 items passed, 284 s
+   PASS  macros       7 of 7 items passed, 373 s
+   PASS  routing      6 of 6 items passed, 530 s
+   PASS  power        3 of 3 items passed, 869 s
+   PASS  lvs          10 of 10 items passed, 889 s
+   PASS  drc          3 of 3 items passed, 985 s
+   PASS  gatesim      22 of 22 items passed, 986 s
+   PASS  clocks       15 of 15 items passed, 993 s
+   PASS  exceptions   3 of 3 items passed, 993 s
+   PASS  constrained  26 of 26 items passed, 993 s
+   PASS  sdc          29 of 29 items passed, 994 s
+   PASS  rtl          6 of 6 items passed, 1064 s
+   PASS  ir           2 of 2 items passed, 1085 s
+   PASS  mutants      2 of 2 items passed, 1111 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fdps: 31 passed; not applicable: frozen, levels, faults
+
+CI (``.ci/run`` with an empty HOME) passed at e4f2ed2 in 14 min 25 s: lock,
+design, bench, coverage, mutants, the flow through global placement,
+``signoff --early`` and the floorplan check.
+
 Trials beside the run
 ---------------------
 

@@ -20,12 +20,15 @@ All 29 checks that apply pass (frozen, rebuilt, levels, faults and record do
 not apply to that run), and the own checks, the views' read-back and the
 review and size reports pass (runs/19_clean_signoff_pass.rst).
 
-Release 1.0 is the commit tagged `v1.0`, which adds to 7f42844 only the
-record of run 19, its figures, the layout picture, the documents, and the
-LEF and Liberty models of run 19 under `views/` with their `[[rebuilt]]`
-entries; the RTL, constraints, flow and sign-off settings are those of
-7f42844. The release bars (`signoff run signoff/fdps.toml --release`) run
-at that commit on run 19's build; the run record gives their verdict.
+Release 1.0 is commit e4f2ed2, tagged `v1.0`. It adds to 7f42844 only the
+record of run 19, its figures, the layout picture, the documents, and run
+19's LEF and Liberty models under `views/` with their `[[rebuilt]]` entries
+in `signoff/fdps.toml`; the RTL, constraints and flow are those of 7f42844.
+The release bars (`signoff run signoff/fdps.toml --release`) at e4f2ed2 on
+run 19's build end in **SIGNOFF PASS fdps: 31 passed** (the committed views
+equal the built ones, and the figures equal `runs/signoff.csv`), and CI
+passed there (runs/19_clean_signoff_pass.rst, section Release bars). The
+commit after the tag adds only that record.
 
 * The RTL is frozen at commit 5b5af20, and the outline (2237.76 x 1398.60
   um, 45.89% starting utilisation) and the north pin order are written into
