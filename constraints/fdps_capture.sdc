@@ -10,15 +10,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # MODE
 # In capture the clock gates are open and the reset synchroniser is bypassed.
 set_case_analysis 1 [get_ports test_mode]
-# In capture every scan flop takes D.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free here, so that its tree to every scan-enable pin is timed in one mode, at the shift rate
+# and with the test controller's budget. The paths of both of its states are then timed.
 
 # DRIVERS AND LOADS
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid m_axis_tready}]
 set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
 set bist_inputs [get_ports {bist_en bist_sel[*] bist_a_* bist_b_*}]
 set bist_outputs [get_ports {bist_dout_a[*] bist_dout_b[*]}]
-set test_inputs [get_ports {scan_in[*]}]
+set test_inputs [get_ports {scan_in[*] scan_en}]
 set test_outputs [get_ports {scan_out[*]}]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

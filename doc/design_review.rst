@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. They worked concrete
-cases through it and reported only faults that they could show. A second
+Before design work the plan was checked in independent readings of the
+requirements and the plan alone. Each reading worked concrete cases through
+the plan and kept only faults that it could show. A second
 reading of the plan added three more cases (R1 to R3), and a reading of the
 routed layout seven more (C1 to C7). The table keeps every
 fault that held, its fix, the test or run that covers it, and its result at

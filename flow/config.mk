@@ -84,6 +84,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # TIMING REPAIR
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+# repair_design works on estimates from placement to global routing, and a net along the macro rows routes
+# up to twice its estimate (run 18: 186 fF estimated, 366 fF routed). It therefore leaves a quarter of each
+# capacitance and slew limit free, so that register outputs at the macro pins are sized or buffered early.
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 25
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

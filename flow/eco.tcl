@@ -16,11 +16,11 @@ foreach inst [$block getInsts] {
 
 # REPAIRS ON EXTRACTED PARASITICS
 remove_fillers
-# Each net's pins as read from the extraction. A net whose pins differ later, or that is new, keeps the
-# placement estimate: the extraction still holds its old connections (in trial t22 a buffer that the repair
-# had left driving 2 of its 8 loads read its old 45 fF net, so the slew at an SRAM byte-mask input read 0.13
-# ns where the new net gave 0.06, the SRAM's hold time read 0.08 ns short, and the hold repair passed by a
-# miss of 0.058 ns). A net gone from the database is left out of the copy too.
+# Each net's pins as read from the extraction. A net whose pins differ later, or that is new, is left out of
+# the extraction and estimated on its own: the extraction still holds its old connections (in trial t22 a
+# buffer that the repair had left driving 2 of its 8 loads read its old 45 fF net, so the slew at an SRAM
+# byte-mask input read 0.13 ns where the new net gave 0.06, the SRAM's hold time read 0.08 ns short, and the
+# hold repair passed by a miss of 0.058 ns). A net gone from the database is left out of the copy too.
 proc fdps_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -62,8 +62,19 @@ proc fdps_read_parasitics {} {
     exec python3 $::env(PROJECT_DIR)/flow/spef_keep.py $list $::env(ECO_SPEF_DIR)/$spef $kept >@ stdout
     read_spef -corner $corner $kept
   }
-  utl::info FLW 991 "ECO parasitics: [expr {[llength $changed] - $gone}] nets new or reconnected keep the\
-    placement estimate and $gone are gone; the other [expr {[dict size $now] - [llength $changed] + $gone}] take the extraction."
+  # read_spef drops the estimate of every net that its file leaves out, so those nets read with no wire until
+  # each is estimated again (run 19 read hold misses of up to 0.110 ns there that sign-off did not see).
+  set estimated 0
+  foreach name $changed {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+      incr estimated
+    }
+  }
+  sta::delays_invalid
+  utl::info FLW 991 "ECO parasitics: $estimated nets new or reconnected take the placement estimate and\
+    $gone are gone; the other [expr {[dict size $now] - [llength $changed] + $gone}] take the extraction."
 }
 fdps_read_parasitics
 report_worst_slack -max

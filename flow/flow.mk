@@ -62,9 +62,9 @@ layout: place
 # of four and buffers weak drivers and macro inputs of slow nets (flow/upsize_drivers.tcl), which repair_design
 # left over their limits in runs 15 and 16, and puts a clock buffer before clock pins near the sign-off bar of
 # 150 ps at the typical corner, which a route of run 17's ECO broke. After each edit the round reads the
-# extraction again without the nets that it made or reconnected, which keep the placement estimate
-# (flow/spef_keep.py), and after the hold repair it checks hold so and repairs again while an endpoint is under
-# the margin (up to three passes). The driver step runs again after repair_design, on the estimate of its new
+# extraction again without the nets that it made or reconnected (flow/spef_keep.py), and estimates each of
+# those nets on its own, since read_spef drops their estimate. After the hold repair it checks hold so and
+# repairs again while an endpoint is under the margin (up to three passes). The driver step runs again after repair_design, on the estimate of its new
 # nets (run 18 missed the capacitance limit on a buffer that it made). The estimate of a net that a round
 # makes can still be half of what its route gives around the macros (run 18: 186 fF estimated, 366 fF routed),
 # so the third round reads the extraction of the second's layout and only gives buffers and inverters over 60%

@@ -1,3 +1,10 @@
+# Spare cells stay where detailed placement put them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # The stage script sources the platform's parasitics after loading; the flow's own apply again.
 source $::env(LAYER_PARASITICS_FILE)
 # Setup repair with placement parasitics, so that the tree starts from a placement near timing.

@@ -9,3 +9,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 943 "Released $released cells held through global placement."
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
+# Spares come after the chains, so that no chain takes a spare flop.
+source $::env(FLOW_DIR)/spares.tcl

@@ -2,8 +2,8 @@
 """Copy a SPEF file without the nets listed in a file, for the timing ECO (flow/eco.tcl).
 
 The ECO reads the sign-off extraction of the layout before it. Nets that the ECO has made or reconnected
-are dropped from the copy, so that they keep the placement estimate instead of the extracted parasitics of
-their old connections. Usage: spef_keep.py NETS IN OUT, NETS holding one net name a line, as the database
+are dropped from the copy, so that the ECO can estimate each of them on its own instead of reading the
+extracted parasitics of their old connections. Usage: spef_keep.py NETS IN OUT, NETS holding one net name a line, as the database
 names it. Exits non-zero on a net line it cannot read or when no net is left.
 """
 import sys

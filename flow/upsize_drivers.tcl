@@ -11,7 +11,10 @@
 # outputs over 70% of their limit there.
 #
 # Only buffers and inverters of drive 1 and 2 are swapped: the drive of four keeps the function, so only the
-# load on the net upstream changes, and repair_design and timing repair run after this step.
+# load on the net upstream changes, and repair_design and timing repair run after this step. Scan flops of
+# drive 1 get the drive of two, whose clock pin loads the tree as much: registers at the macro pins drive
+# nets across the rows that no other step takes (run 19: 286.8 fF of 300 at a BIST read-back register; trial
+# t28 swapped 84 on run 18's layout and left every output under 83% of its limit).
 
 proc fdps_upsize_drivers {corner} {
   # Liberty limits at the slow corner, pF (sg13g2_stdcell_slow_1p08V_125C)
@@ -20,6 +23,8 @@ proc fdps_upsize_drivers {corner} {
     sg13g2_buf_2 {0.6 sg13g2_buf_4}
     sg13g2_inv_1 {0.3 sg13g2_inv_4}
     sg13g2_inv_2 {0.6 sg13g2_inv_4}
+    sg13g2_sdfrbpq_1 {0.3 sg13g2_sdfrbpq_2}
+    sg13g2_sdfrbp_1 {0.3 sg13g2_sdfrbp_2}
   }
   # report_check_types lists output pins by capacitance slack, worst first. A candidate has less slack
   # than 40% of its limit, so at most 0.24 pF: the list must reach past 0.3 pF.

@@ -85,7 +85,7 @@ module fdps
   logic  drain_start;
   logic  drain_set;
   logic  drain_done;
-  logic  init_wr_en;
+  logic [BANKS-1:0] init_wr_en;
   addr_t init_wr_addr;
   logic  bist_seen;
   logic  bist_lock;
@@ -321,7 +321,7 @@ module fdps
       .load_wr_data      (load_wr_data[b]),
       .load_wr_half      (load_wr_half[b]),
       .load_wr_set       (load_wr_set),
-      .init_wr_en        (init_wr_en),
+      .init_wr_en        (init_wr_en[b]),
       .init_wr_addr      (init_wr_addr),
       .bist_enable       (macro_bist_enable),
       .bist_a_men        (macro_a_men[b]),

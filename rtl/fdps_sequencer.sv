@@ -19,7 +19,7 @@ module fdps_sequencer
   output logic       drain_set,
   input  logic       drain_done,
 
-  output logic       init_wr_en,
+  output logic [BANKS-1:0] init_wr_en,     // one copy a bank pair
   output addr_t      init_wr_addr,
 
   input  logic       bist_seen,
@@ -43,6 +43,8 @@ module fdps_sequencer
   init_state_t init_state;
   logic [3:0]  quiet_count;
   logic [1:0]  settle_count;
+  logic        init_start;
+  logic        init_end;
 
   // The quiet count starts full, so initialisation begins straight after release
   // unless bist_en was high at the release edge.
@@ -56,25 +58,25 @@ module fdps_sequencer
     end
   end
 
+  assign init_start = (init_state == WAIT_QUIET) && (quiet_count == 4'(BIST_QUIET_EDGES)) && !bist_seen;
+  assign init_end = (init_state == CLEARING) && (init_wr_addr == 8'(TABLE_BASE + 31));
+
   // Overlap addresses 0 to 15, then table addresses 128 to 159, in both sets at once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_state <= WAIT_QUIET;
-      init_wr_en <= 1'b0;
       init_wr_addr <= '0;
       settle_count <= '0;
     end else begin
       case (init_state)
         WAIT_QUIET: begin
-          if (quiet_count == 4'(BIST_QUIET_EDGES) && !bist_seen) begin
+          if (init_start) begin
             init_state <= CLEARING;
-            init_wr_en <= 1'b1;
           end
         end
         CLEARING: begin
-          if (init_wr_addr == 8'(TABLE_BASE + 31)) begin
+          if (init_end) begin
             init_state <= SETTLING;
-            init_wr_en <= 1'b0;
           end else if (init_wr_addr == 8'd15) begin
             init_wr_addr <= 8'(TABLE_BASE);
           end else begin
@@ -90,6 +92,19 @@ module fdps_sequencer
         default: begin
         end
       endcase
+    end
+  end
+
+  // Each bank pair gets its own copy of the write enable, which sits in that pair's channel. Synthesis would
+  // otherwise merge the copies into one flop that drives all four pairs across the macro field.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_wr_en <= '0;
+    end else if (init_start) begin
+      init_wr_en <= '1;
+    end else if (init_end) begin
+      init_wr_en <= '0;
     end
   end
 

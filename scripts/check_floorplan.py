@@ -269,7 +269,9 @@ def check_pins(block):
 def check_scan(block, settings):
     chains = int(settings["SCAN_CHAINS"])
     twins = settings["SCAN_TWINS"].split()[1::2]
-    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName() in twins}
+    # Spare flops have SCD and SCE tied low and stay off the chains.
+    flops = {inst.getName() for inst in block.getInsts()
+             if inst.getMaster().getName() in twins and not inst.getName().startswith("spare_")}
     visited = set()
     for chain in range(chains):
         port_in = block.findBTerm(f"scan_in[{chain}]")

@@ -93,7 +93,9 @@ def trace(block):
                 fail(f"chain {chain} stops at {flop.getName()}, whose Q is open")
             targets = reach(q.getNet())
         chains.append((flops, parity))
-    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().findMTerm("SCD")}
+    # Spare flops have SCD and SCE tied low and stay off the chains.
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if inst.getMaster().findMTerm("SCD") and not inst.getName().startswith("spare_")}
     return chains, scan_flops - on_chain
 
 
