@@ -38,7 +38,7 @@ ci-function:
 
 ci-layout: early floorplan-check
 
-ci test: model-test
+ci test: model-test gate-check
 	$(MAKE) -j2 ci-function ci-layout
 
 # SIGN-OFF

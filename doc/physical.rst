@@ -334,6 +334,55 @@ scan output straight to the net of a functional output port.
 
 Run 03 gave eight chains of 708 or 709 flops.
 
+Spare cells
+-----------
+
+The block carries clusters of spare cells, so that a late logic fix can go in
+by changing metal only. Each cluster holds the mix of
+``flow/spare_cells.txt``, which can build a small fix by itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 1
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``, ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - 1 each
+   * - ``sg13g2_tielo``
+     - 4, one for every eight inputs
+
+``flow/spares.tcl`` places them after the chains are stitched at global
+placement, among the logic and never on the macros. Clusters stand on a
+hexagonal grid that covers a radius of 130 um, each at the logic cell nearest
+its grid point. A grid point with under 2% of logic within that radius gets
+none, and one with over 45% gets a second, which puts more spares in the
+engine, the crossbars and the stream stages. A logic cell still over 130 um
+from a cluster gets a cluster of its own. The 20 um left to the rule of 150
+um covers legalisation and the cells that the tree and the repairs add. On
+run 20's placement this gave 78 clusters (70 on the grid, 17 of its points
+dense), 1,248 cells with their ties and 15,285 um\ :sup:`2`.
+
+Every input of a spare, the flop's clock, reset, ``SCD`` and ``SCE``
+included, is tied low through the cluster's own tie cells, at most eight pins
+each, and every output is left open. The spares, their tie cells and tie nets
+are ``dont_touch``, so no repair, resizing or buffer removal takes them. The
+flops are left free, because a ``dont_touch`` flop stops the tree builder;
+with their clock tied, no tree or timing repair reaches them. After detailed
+placement every spare is FIRM. The chains are stitched before the spares
+exist, so no chain passes through one.
+
+Instances are named ``spare_<cluster>_<index>`` and tie cells
+``spare_<cluster>_tie<index>``. ``make views`` writes the final layout's
+spares (instance, cell, location, cluster) to ``fdps_spares.csv`` for the
+engineer of a metal-only ECO. The flow places no density fill, on the
+base layers or in metal, so a metal-only ECO has no fill to redo.
+
 Flow
 ----
 
@@ -460,10 +509,11 @@ its 8 loads read its old 45 fF net, the slew at an SRAM byte-mask input read
 holds them, and whenever it reads the parasitics again
 (``fdps_read_parasitics``), it drops the nets that are new, reconnected or
 gone from a copy of each corner's extraction (``flow/spef_keep.py``), and
-the others take the extraction (``FLW-0991`` in the round's log). The nets
-dropped were meant to keep the placement estimate, but ``read_spef`` takes
-every net that its file leaves out off the estimate as well, so in the
-round's own timing they carry no wire at all (below). It reads them so after each of its own
+the others take the extraction (``FLW-0991`` in the round's log). Since
+``read_spef`` takes every net that its file leaves out off the estimate too,
+each dropped net is then estimated on its own (``est::estimate_parasitic_net``,
+then ``sta::delays_invalid``), so the round reads the same wire on it that its
+repairs read. It reads them so after each of its own
 steps, after ``repair_design``, before the hold repair and after it; it then
 counts the endpoints under the hold margin and repairs again while any
 remain, for up to three passes (``FLW-0989``). Net names are compared
@@ -476,21 +526,16 @@ parasitics as read then: in run 18's second round ``repair_design`` put a
 ``sg13g2_buf_1`` on a net of about 800 um across the macro rows that the
 estimate gave 186 fF, and the route 366 fF against the limit of 300; over 60%
 of the limit on the estimate, the step was to give such a buffer the drive
-of four. Since the new nets read with no wire, it takes none of them.
+of four.
 
-**Weakness: new and reconnected nets read with no wire.** Found in trial
-t25 (run 19's record) after run 19 had started. The hold checks after the
-repair (``FLW-0989``) then read misses that the repair itself, which
-estimates the nets that it touches, does not see: in run 19, 21 endpoints at
--0.110 ns in round 1 and 10 at -0.054 ns in round 2, left as they were; in
-t25 the worst, an SRAM BIST data input, read +0.041 ns once its driving net
-was estimated (130 fF of wire in place of 0). Sign-off judges the final
-layout on its own extraction, so its verdict does not rest on these
-readings. Estimating each dropped net on its own after the reading
-(``est::estimate_parasitic_net``, then ``sta::delays_invalid``) makes the
-checks read what the repair reads; trial t27 ran round 2 so and passed the
-sign-off layout and timing checks, with hold at +0.007 ns against t25's
-+0.014 ns. It is not in the flow.
+Up to release 1.0 the dropped nets read with no wire at all, since
+``read_spef`` had taken them off the estimate and nothing estimated them
+again (found in trial t25, run 19's record). The hold checks after the repair
+then read misses that the repair itself did not see (run 19: 21 endpoints at
+-0.110 ns in round 1 and 10 at -0.054 ns in round 2, none at sign-off), and
+the driver step after ``repair_design`` took none of the new nets. Trial t27
+estimated each dropped net on its own and passed the sign-off layout and
+timing checks with hold at +0.007 ns; run 20 is the first whole run with it.
 
 An estimate can still be half of what the route gives where a net runs
 around the macros: over the 246 nets that run 18's second round left on the
@@ -511,15 +556,27 @@ heaviest at 207.5 fF of 300), gave 8 the drive of four, changed or moved 19
 cells and routed 36 nets again; hold read +0.033 ns there, and sign-off
 passed every check.
 
-The outputs closest to their capacitance limit are then register outputs,
-which no step takes: the SRAM read-data and BIST read-back registers stand
-at the macro pins and drive nets across the rows, and ``repair_design``
-leaves them. On run 18's final layout 87 flop outputs were over 60% of their
-limit of 300 fF and 5 over 90% (297.1 fF at worst). Trial t28 let the third
-round also swap ``sg13g2_sdfrbpq_1`` for ``sg13g2_sdfrbpq_2`` (limit 600 fF,
-the same clock pin capacitance) over 60%: 84 flops, every cell output then
-below 83% of its limit, setup +0.672 ns where t26 had +0.304 ns, hold +0.029
-ns. It is not in the flow.
+Up to release 1.0 the outputs closest to their capacitance limit were
+register outputs, which no step took: the SRAM read-data and BIST read-back
+registers stand at the macro pins and drive nets across the rows. On run
+18's final layout 87 flop outputs were over 60% of their limit of 300 fF and
+5 over 90% (297.1 fF at worst), and run 19 ended at 286.8 fF. Two changes
+take them now:
+
+* ``repair_design`` leaves 25% of every capacitance and slew limit free from
+  placement on (``CAP_MARGIN`` and ``SLEW_MARGIN``), so that such nets are
+  buffered or their drivers sized where the net is first estimated. The
+  ECO rounds keep their margins of 30%.
+* The driver step of every ECO round gives a scan flop of drive 1 over 60% of
+  its limit the drive of two (limit 600 fF, the same clock pin capacitance).
+  Trial t28 did this on run 18's final layout: 84 flops, every cell output
+  then below 83% of its limit, setup +0.672 ns where t26 had +0.304 ns, hold
+  +0.029 ns.
+
+The target is every standard-cell output at most 80% of its capacitance limit
+and every pin at most 80% of its slew limit at the slow corner, on sign-off's
+extraction. ``make review-report`` lists the ten outputs closest to each
+limit.
 
 Checks
 ------

@@ -191,7 +191,9 @@ Sequencer
        read request alone does not free the set.
    * - ``init_wr_en``, ``init_wr_addr``
      - sequencer, bank pairs
-     - Zero write to both sets in every bank
+     - Zero write to both sets in every bank. ``init_wr_en`` is one register
+       for each bank pair, all four equal in every cycle, so that each
+       drives only its own pair's 86 port-B registers.
    * - ``input_enable``
      - sequencer, input
      - Initialisation has ended and BIST has not locked the block
@@ -268,17 +270,46 @@ Clocks and resets
    :header-rows: 1
 
    * - Gate
-     - Enabled while
+     - Enable
      - Clocks
    * - Engine
-     - the engine runs, or a block starts, and until its last requests have
-       left the crossbars
+     - ``engine_clock_enable``
      - engine, twiddle generator, weighting, both crossbars
    * - Set 0, set 1
-     - any request, macro access, DOUT capture or BIST command of that set is
-       in flight
+     - ``set_clock_enable[0]``, ``set_clock_enable[1]``
      - the set's four macros (A_CLK, B_CLK, A_BIST_CLK, B_BIST_CLK) and its
        registers in the bank pairs
+
+A gate passes the rising edge at the end of every cycle in which its enable
+is high. With ``test_mode`` low, the enables keep to the rule below, in
+cycles of ``clk_core`` and in terms of the sequencer and memory signals above.
+
+* The engine gate is open in every cycle from ``block_start`` to
+  ``block_done``. It may stay open for nine more cycles, because the last
+  requests of a block need the engine read latency and the memory delay
+  (ten cycles from the last write request) to leave the crossbars. It is
+  closed at every other time, so it is closed in reset and while no block is
+  in the engine.
+* A set's gate is open in every cycle from ``block_start`` to ``block_done``
+  of a block that the set holds in the engine.
+* A set's gate may also be open while that set is in use, and is closed in
+  every other cycle. A set is in use in these cycles:
+
+  - the engine's nine cycles after ``block_done`` of a block in that set;
+  - a cycle with a load write to the set (``load_wr_en`` with
+    ``load_wr_set``), and the cycle after it, since the write needs the edge
+    that takes it at the macro pins and the edge that performs it;
+  - the cycles from ``drain_start`` for the set to its ``drain_done``;
+  - for both sets, every cycle with ``init_wr_en`` high and the three after it;
+  - for both sets, every cycle in which ``bist_en`` was high at one of the
+    last six rising edges, which covers the command staging and the fall of
+    the macros' BIST_EN.
+
+* Reset here means the synchronised reset, from the fall of ``rst_n`` to the
+  second rising edge after its release. The engine gate is closed in reset.
+  The set gates are closed too, except in a cycle that follows an edge at which
+  ``bist_en`` was high, because the BIST pin registers sample the pins in
+  reset.
 
 Input, output, sequencer and BIST registers run on ``clk_core`` itself.
 ``rst_n`` is asserted asynchronously and released through a two-flop

@@ -289,6 +289,12 @@ Coverage of review findings
 Not covered
 -----------
 
+* The clock gate rule (specification, section Clocks and resets) in the
+  testbench. The gate enables are internal, and the testbench reads only the
+  ports. A gate that closes too early stops its unit or loses a macro access,
+  which the output comparison sees, but a gate that stays open too long
+  changes only power. The own gate check covers the rule instead (section
+  Clock gates below).
 * Scan. ``test_mode`` and ``scan_en`` stay low, and ``scan_out`` is not
   checked.
 * That ``s_axis_tready`` does not depend combinationally on
@@ -311,20 +317,32 @@ Not covered
 Surviving mutants
 -----------------
 
-Two mutants of the engine's clock request survive, and no run can see them.
-Both change only power.
+The mutant check (``signoff run signoff/fdps.toml --only mutants`` on commit
+f82f63e) catches 30 of the 30 mutants drawn over all modules and 18 of the 20
+in control logic. The two survivors are in the engine's clock request. Both
+break only the clock gate rule (specification, section Clocks and resets) and
+change no output. A run on the RTL of commit 1c1027c gives the same counts and
+the same two survivors, with the stuck bit numbered 106 there. The numbers
+below are those of f82f63e.
 
-* ``u_engine.engine_active`` without reset. The register keeps its value
-  through a reset and is rewritten at the first edge after release, because
-  ``block_start``, ``busy`` and ``tail_count`` are all reset. The engine clock
-  and the clock of the engine set may then run during the reset. Registers
-  with a reset are held by it, and the others carry only data that reset valid
-  bits mark as unused.
-* ``u_engine.tail_count[3]`` stuck at 1. The count never reaches zero, so
-  ``engine_active`` stays high and the engine clock and the engine set's clock
-  run in every cycle. The engine makes no request while ``busy`` is low, and
-  every request register at the macros is qualified by its own enable, so the
-  extra edges reach no macro pin and no output.
+* ``u_engine.engine_active`` without reset (mutant 103). A reset that arrives
+  during a block finds the register high, so the engine gate and the gate of
+  the engine set stay open into the reset, where the rule has them closed.
+  Registers with a reset are held by it, and the others carry only data that
+  reset valid bits mark as unused.
+* ``u_engine.tail_count[3]`` stuck at 1 (mutant 107). The count never reaches
+  zero, so ``engine_active`` stays high and both gates stay open in every idle
+  cycle after the first block. The engine makes no request while ``busy`` is
+  low, and every request register at the macros is qualified by its own
+  enable, so the extra edges reach no macro pin and no output.
+
+The testbench cannot see either of them, because it reads only the ports (the
+sign-off design check fails a bench that reaches inside the design) and no
+port shows a gate enable. An assertion of the rule in the RTL would not catch
+them either, since the mutant check simulates the design as Yosys elaborates
+it, without assertions. Both therefore stay survivors of the mutant check.
+The own gate check reads the enables inside the design and fails on each of
+them (section Clock gates below).
 
 An extra idle read of a macro changes only its DOUT register, and so shows
 only on BIST read-back. The read-back check after ``bist_en`` falls in
@@ -333,10 +351,11 @@ only on BIST read-back. The read-back check after ``bist_en`` falls in
 Own checks
 ----------
 
-Five scripts cover the requirements that the sign-off command does not
-measure. Each has a target in ``scripts/checks.mk`` and takes its input from a
-make variable. A script exits non-zero on a miss, on a missing or unreadable
-input, and when a tool it calls fails or runs out of time.
+Six scripts cover the requirements that the sign-off command does not
+measure, and the clock gate rule of the specification. Each has a target in
+``scripts/checks.mk`` and takes its input from a make variable. A script exits
+non-zero on a miss, on a missing or unreadable input, and when a tool it calls
+fails or runs out of time.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +371,10 @@ input, and when a tool it calls fails or runs out of time.
    * - ``reset-check``
      - ``scripts/check_reset.py``
      - ``RESET_RTL``
+     - ``rtl``
+   * - ``gate-check``
+     - ``scripts/check_clock_gates.py``
+     - ``GATES_RTL``
      - ``rtl``
    * - ``congestion-check``
      - ``scripts/check_congestion.py``
@@ -419,6 +442,82 @@ fixed in the RTL. A copy of the RTL whose
 ``m_axis_tlast`` register has no reset fails from the first sample. The check
 covers one reset from idle. Resets in mid-traffic and from a random state are
 left to the testbench.
+
+Clock gates
+~~~~~~~~~~~
+
+The gate check holds ``engine_clock_enable`` and ``set_clock_enable[s]`` to
+the rule of the specification, section Clocks and resets, in every cycle of
+one run. Its testbench, ``scripts/check_clock_gates_tb.sv``, instantiates
+``fdps`` and reads the two enables and the signals that the rule is written
+in (``block_start``, ``block_done``, ``engine_set``, ``load_wr_en``,
+``load_wr_set``, ``drain_start``, ``drain_set``, ``drain_done`` and
+``init_wr_en``) through the design's hierarchy. The sign-off design check
+fails a bench that reaches inside the design, so the gate check stands beside
+the testbench and outside the sign-off command. The script builds it in Icarus
+as the reset check does, with the kit's SRAM and clock gate models.
+
+Every signal is sampled just before a rising edge of ``clk_core``, which gives
+the enable that the gate latch holds for that edge. The bench rebuilds the
+windows of the rule from these samples and from ``rst_n`` and ``bist_en`` at
+the pins. An enable that the rule requires high must be high, one that it
+requires low must be low, and where the rule allows either it must still be
+known. The first cycle after power-up is not judged, because the BIST pin
+register has no reset and is unknown until the first edge.
+
+The run follows the interface specification at the ports:
+
+#. A power-on reset, initialisation and 300 idle cycles.
+#. BIST in idle, with a write on port A and a read on port B of one macro in
+   each set and ``bist_en`` high for 13 edges, then 300 idle cycles.
+#. A reset in which ``bist_en`` rises two edges after ``rst_n`` falls and
+   falls three edges after release, then initialisation and 300 idle cycles.
+#. The after_bist case (a full weight packet and two blocks) with
+   ``m_axis_tready`` low in every fourth cycle, then 300 idle cycles.
+#. The symbols of one more block, a reset of 4 edges 100 cycles after its
+   ``block_start``, initialisation and 300 idle cycles.
+
+The run fails when it does not reach every case of the rule: two completed
+blocks, two output blocks with ``m_axis_tlast`` on every 96th beat, a block
+cut by a reset, idle cycles after a block, cycles in which each set gate must
+be open and must be closed, BIST and reset. A watchdog stops it after 50,000
+cycles. The output data are not compared with the model. Icarus 13 evaluates
+the octant table of ``fdps_twiddle``, which a constant function builds at
+elaboration, to wrong values (entry 8 holds a cosine of 6986 and a sine of
+2219 instead of 4087 and 268), while the same function called at run time
+returns the right table. A copy of the testbench without the BIST steps,
+built in Verilator, matched the case's expected output bit for bit and gave
+the same gate counts as Icarus.
+
+``make gate-check-mutants`` writes each of the two surviving mutants as exact
+text substitutions into a copy of the RTL (``--mutate 103`` and
+``--mutate 107``). Every substitution must match exactly once. The target
+passes only when the check fails on both with a gate violation, and it prints
+the violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL or rule
+     - Result
+   * - RTL as it stands
+     - ``GATE PASS`` in about 10 s, with 21 cycles judged in reset, 1,230 in
+       blocks and 2,422 idle
+   * - Mutant 103, ``engine_active`` without reset
+     - Fails at the reset in a block: engine gate and set 0 gate open in
+       reset
+   * - Mutant 107, ``tail_count[3]`` stuck at 1
+     - Fails from the tenth cycle after the second block's ``block_done``:
+       engine gate open with no block in the engine, 1,082 cycles
+   * - Copies of the testbench with a tighter rule: 8 engine cycles after
+       ``block_done``, 2 after ``init_wr_en``, 5 BIST edges, or no cycle
+       after a load write
+     - Each fails on the RTL as it stands, so the RTL uses every allowance
+       of the rule
+
+``make ci`` runs the gate check after the model tests. The check covers
+``test_mode`` low only, one run of one case, and one reset in a block at one
+point of the transform. A reset or BIST during a drain is not run.
 
 Congestion
 ~~~~~~~~~~

@@ -148,6 +148,7 @@ views: views-parasitics
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/fdps.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/fdps.v
 	cp $(FLOW_RESULTS)/fdps_north_pins.csv $(VIEWS_DIR)/
+	$(PYTHON) scripts/check_spares.py --list $(FINAL_RESULTS)/6_final.odb $(VIEWS_DIR)/fdps_spares.csv
 	$(MAKE) --no-print-directory views-check
 
 # Read-back of the views: the block as one instance of a top at both corners, the pins of the LEF against the

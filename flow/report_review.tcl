@@ -215,3 +215,101 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "DR8 hold buffers in the layout: $hold_cells"
+
+# DESIGN RULE MARGINS
+# Standard-cell outputs ranked by the share of their limit that they use, not by slack, because the limits
+# range from 0.3 pF on a buf_1 to 4.8 pF on a buf_16.
+proc nearest_limits {check count} {
+  sta::redirect_string_begin
+  report_check_types $check -scenes $::corner -max_count 1000000 -digits 4 -no_line_splits
+  set text [sta::redirect_string_end]
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((MET|VIOLATED)\)$} $line -> name limit value]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} {
+      continue
+    }
+    if {[get_property [$pin instance] ref_name] eq $::env(SRAM_MASTER) || $limit <= 0} {
+      continue
+    }
+    lappend rows [list $name $value $limit [expr {100.0 * $value / $limit}]]
+  }
+  if {![llength $rows]} {
+    utl::error FLW 964 "No standard-cell output in the $check report."
+  }
+  return [lrange [lsort -real -decreasing -index 3 $rows] 0 [expr {$count - 1}]]
+}
+
+puts "Output pins nearest their capacitance limit, $corner corner"
+puts [format "  %-72s %9s %9s %7s" pin "load fF" "limit fF" percent]
+foreach row [nearest_limits -max_capacitance 10] {
+  lassign $row name value limit percent
+  puts [format "  %-72s %9.1f %9.1f %6.1f%%" $name [expr {$value * 1e3}] [expr {$limit * 1e3}] $percent]
+}
+puts "Output pins nearest their slew limit, $corner corner"
+puts [format "  %-72s %9s %9s %7s" pin "slew ns" "limit ns" percent]
+foreach row [nearest_limits -max_slew 10] {
+  lassign $row name value limit percent
+  puts [format "  %-72s %9.3f %9.3f %6.1f%%" $name $value $limit $percent]
+}
+
+# CAPTURE MODE
+# OpenSTA takes no second mode into this session, so the function's constraints and parasitics are cleared and
+# the capture SDC is read alone. Path and pin properties still point into the cleared timing graph (reading one
+# aborts openroad), so this section reads the reports' text, and it must stay last.
+sta::clear_sta
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/fdps_capture.sdc
+set_propagated_clock [all_clocks]
+
+# scan_en is timed only where the capture SDC leaves it free. Held by case analysis it has no path, and a
+# figure of zero would pass for a result.
+set held [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]]
+if {$held in {0 1}} {
+  utl::error FLW 1001 "constraints/fdps_capture.sdc holds scan_en at $held, so capture times none of its paths."
+}
+
+# Endpoint rows of a report from scan_en: pin, arrival and slack. The first argument picks the edge
+# (-rise_from, -fall_from or -from for both).
+proc scan_en_rows {from args} {
+  sta::redirect_string_begin
+  report_checks $from [get_ports scan_en] -format end -digits 4 -no_line_splits {*}$args
+  set rows {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+) \(\S+\)\s+\S+\s+(\S+)\s+(\S+) \((MET|VIOLATED)\)$} $line -> pin arrival slack]} {
+      lappend rows [list $pin $arrival $slack]
+    }
+  }
+  if {![llength $rows]} {
+    utl::error FLW 1002 "scan_en reaches no timed endpoint in capture."
+  }
+  return $rows
+}
+
+# Latest arrival at slow, earliest at fast, from the clock edge at the clk_core port
+set side [expr {$corner eq "slow" ? "max" : "min"}]
+set rows {}
+foreach from {-rise_from -fall_from} {
+  lappend rows {*}[scan_en_rows $from -path_delay $side -group_path_count 100000]
+}
+set order [expr {$side eq "max" ? "-decreasing" : "-increasing"}]
+lassign [lindex [lsort -real $order -index 1 $rows] 0] extreme_pin extreme
+set scan_enable_pins [llength [lsort -unique [lmap row $rows {lindex $row 0}]]]
+
+sta::redirect_string_begin
+report_checks -from [get_ports scan_en] -to [sta::find_pin $extreme_pin] -path_delay $side -digits 4
+if {![regexp {(-?[0-9.]+) [v^] scan_en \(in\)} [sta::redirect_string_end] -> port_arrival]} {
+  utl::error FLW 1003 "No arrival at the scan_en port on the path to $extreme_pin."
+}
+
+puts "Capture mode, scan_en to its $scan_enable_pins scan-enable pins, $corner corner"
+puts [format "  %s arrival %.3f ns at %s, %.3f ns after the port" [expr {$side eq "max" ? "latest" : "earliest"}] \
+  $extreme $extreme_pin [expr {$extreme - $port_arrival}]]
+foreach {check side} {setup max hold min} {
+  lassign [lindex [scan_en_rows -from -path_delay $side] 0] pin arrival slack
+  puts [format "  worst %-5s slack %+.3f ns at %s" $check $slack $pin]
+}

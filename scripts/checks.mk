@@ -6,16 +6,36 @@ RESET_RTL ?= rtl
 CONGESTION_ODB ?= $(CHECKS_RESULTS)/5_1_grt.odb
 TOPMETAL2_GDS ?= $(CHECKS_FINAL)/6_final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SPARES_ODB ?= $(CHECKS_FINAL)/6_final.odb
+SPARES_DIR ?= build/checks/spares
+GATES_RTL ?= rtl
+GATES_DIR ?= build/checks/gates
 
-.PHONY: checks scan-check reset-check congestion-check topmetal2-check final-floorplan-check
+.PHONY: checks scan-check reset-check congestion-check topmetal2-check final-floorplan-check spare-check \
+  spare-check-fail gate-check gate-check-mutants
 
-checks: scan-check reset-check congestion-check topmetal2-check final-floorplan-check
+checks: scan-check reset-check congestion-check topmetal2-check final-floorplan-check spare-check gate-check
 
 scan-check:
 	openroad -python -exit -no_splash scripts/check_scan.py $(SCAN_ODB) build/checks/scan
 
 reset-check:
 	python3 scripts/check_reset.py $(RESET_RTL) build/checks/reset
+
+gate-check:
+	python3 scripts/check_clock_gates.py --rtl $(GATES_RTL) $(GATES_DIR)
+
+# The gate check must fail on the two engine clock mutants that sign-off's mutant check keeps as survivors
+gate-check-mutants:
+	mkdir -p $(GATES_DIR)
+	for mutant in 103 107; do \
+	  if python3 scripts/check_clock_gates.py --rtl $(GATES_RTL) --mutate $$mutant $(GATES_DIR)/mutant-$$mutant \
+	    > $(GATES_DIR)/mutant-$$mutant.log; then \
+	    echo "FAIL mutant $$mutant passes the gate check"; exit 1; \
+	  fi; \
+	  grep -E '^GATE (MUTATION|FAIL cycle)' $(GATES_DIR)/mutant-$$mutant.log \
+	    || { echo "FAIL mutant $$mutant stopped the check before any gate was judged"; exit 1; }; \
+	done
 
 congestion-check:
 	openroad -python -exit -no_splash -threads 4 scripts/check_congestion.py $(CONGESTION_ODB)
@@ -26,3 +46,15 @@ topmetal2-check:
 # Utilisation at the floorplan, and the macros, pins, chains and layers as routed
 final-floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py $(CHECKS_FINAL)/6_final.odb $(CHECKS_RESULTS)/2_floorplan.odb
+
+spare-check:
+	openroad -python -exit -no_splash scripts/check_spares.py $(SPARES_ODB) flow/spare_cells.txt $(SPARES_DIR)/fdps_spares.csv
+
+# The spare check must fail on a copy of the layout without the cluster that the most cells depend on
+spare-check-fail:
+	mkdir -p $(SPARES_DIR)/removed
+	cp $(SPARES_ODB) $(SPARES_DIR)/removed/6_final.odb
+	openroad -python -exit -no_splash scripts/check_spares.py --drop $(SPARES_DIR)/removed/6_final.odb flow/spare_cells.txt
+	! openroad -python -exit -no_splash scripts/check_spares.py $(SPARES_DIR)/removed/6_final.odb flow/spare_cells.txt \
+	  $(SPARES_DIR)/removed/fdps_spares.csv > $(SPARES_DIR)/removed/check.log
+	grep '^FAIL' $(SPARES_DIR)/removed/check.log
