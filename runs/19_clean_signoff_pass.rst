@@ -233,7 +233,7 @@ under ``views/`` from this run, with ``[[rebuilt]]`` entries.
 Release bars
 ------------
 
-The release commit e4f2ed2 (tag ``v1.0``) adds to 7f42844 the record of this
+The release commit e4f2ed2 adds to 7f42844 the record of this
 run, its figures, the documents, and this run's LEF and Liberty models under
 ``views/`` with three ``[[rebuilt]]`` entries. ``signoff run
 signoff/fdps.toml --release`` at e4f2ed2, in the run's checkout on its build
