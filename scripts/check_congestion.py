@@ -64,7 +64,12 @@ def main():
             if iterm.getNet() is not None and not iterm.getNet().isSpecial():
                 iterm.disconnect()
                 iterm.connect(odb.dbNet_create(block, f"reserve_{inst.getId()}_{iterm.getMTerm().getName()}"))
+    # The spare cells and their tie nets are dont_touch, and the database refuses to destroy such a net or
+    # one on such a cell. This copy is never written.
+    for inst in block.getInsts():
+        inst.setDoNotTouch(False)
     for net in signal:
+        net.setDoNotTouch(False)
         odb.dbNet_destroy(net)
     settings = read_settings(PROJECT / "flow" / "config.mk")
     for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
