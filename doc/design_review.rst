@@ -4,11 +4,16 @@ Design review
 Before design work the plan was checked in independent readings of the
 requirements and the plan alone. Each reading worked concrete cases through
 the plan and kept only faults that it could show. A second
-reading of the plan added three more cases (R1 to R3), and a reading of the
-routed layout seven more (C1 to C7). The table keeps every
-fault that held, its fix, the test or run that covers it, and its result at
-release 1.0: run 19, a ``make signoff`` from a clean checkout of commit
-7f42844 that ended in SIGNOFF PASS, unless another run is named.
+reading of the plan added three more cases (R1 to R3), a reading of the
+routed layout seven more (C1 to C7), and a reading of release 1.0 seven more
+(P1 to P7). The table keeps every
+fault that held, its fix, the test or run that covers it, and its result.
+Rows DR1 to C7 give it at release 1.0 (run 19, a ``make signoff`` from a
+clean checkout of commit 7f42844 that ended in SIGNOFF PASS), and rows P1 to
+P7 at release 1.1 (run 20 at 1c1027c), unless another run is named. Run 20
+ran the same checks on the respin, and every one of them passed again.
+The hold margins of C7 and DR8 are thinner there, +0.006 ns at the fast
+corner (README and run 20's record).
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +24,7 @@ release 1.0: run 19, a ``make signoff`` from a clean checkout of commit
      - Severity
      - Fix
      - Covered by
-     - Result at release 1.0 (run 19, 7f42844)
+     - Result
    * - DR1
      - Dropping the first 64 samples keeps the wrapped ends of the zero-phase
        response: 24 to 9.7 dB SNR at n = 252 to 255 against a long-block
@@ -216,6 +221,93 @@ release 1.0: run 19, a ``make signoff`` from a clean checkout of commit
        slow at the macro inputs (637 hold cells), met in every mode. Run 19:
        +0.036 ns at the fast corner, +0.040 ns fast and +0.101 ns slow at the
        macro inputs (678 hold cells), met in every mode; setup +0.165 ns.
+   * - P1
+     - The block has no spare cells, so a logic fix found at chip level needs
+       new base layers.
+     - high
+     - Clusters of spare cells placed after global placement
+       (``flow/spares.tcl``, mix in ``flow/spare_cells.txt``), inputs tied,
+       outputs open, ``dont_touch`` but the flops, FIRM, on no chain; the
+       final layout's spares are listed in ``fdps_spares.csv``.
+     - ``make spare-check`` on the final layout, and ``make
+       spare-check-fail``, which removes one cluster and must fail.
+     - Passes in run 20 (at b9cbe92): 78 complete clusters, 1,248 cells
+       with their ties, 15,285 um\ :sup:`2` (1.95%), the farthest cell
+       132.8 um from a complete cluster; with cluster 063 removed the check
+       fails (319 cells over 150 um).
+   * - P2
+     - The ECO round read the nets that it made or reconnected with no wire,
+       so its hold checks read misses that sign-off did not see and its
+       driver step after ``repair_design`` took none of the new nets.
+     - medium
+     - Each net left out of the extraction is estimated on its own after
+       ``read_spef``.
+     - Each round's own readings against sign-off's timing on that round's
+       layout (run 20's record).
+     - Run 20: every round's last hold check read 0 endpoints under its
+       margin (run 19: 21 and 10 phantom misses). Sign-off read the rounds'
+       layouts 0.08 and 0.024 ns below the rounds' own hold, the cost of
+       routing the nets that they made (run 20's record).
+   * - P3
+     - Register outputs near their capacitance limit, which no step took
+       (286.8 fF of 300 in run 19).
+     - medium
+     - ``repair_design`` keeps 25% of every capacitance and slew limit free
+       from placement on, and every ECO round gives scan flops of drive 1
+       over 60% of their limit the drive of two.
+     - Sign-off ``electrical``; ``make review-report`` lists the ten pins
+       nearest each limit. Target: at most 80% at the slow corner.
+     - Missed by one output in run 20: ``_41386_/X``, a ``mux2_1`` of the
+       BIST read-back driving one register 600 um away, at 80.4% (241.2 fF
+       of 300); every other output at most 75.0%, the former worst
+       registers included. Slew: outputs at most 78.1%, SRAM inputs 75.1%.
+   * - P4
+     - The worst setup path (+0.165 ns in run 19) was not traced.
+     - medium
+     - Traced: one register, ``u_sequencer.init_wr_en``, drove 344 port-B
+       registers in all four bank pairs through a trunk of 3.7 ns across the
+       field, and an ECO split its net behind a ``buf_1`` because antenna
+       diodes counted toward fanout (0.730 ns lost against run 18). The
+       register is now one copy for each bank pair, kept apart in synthesis.
+     - Sign-off ``bench``, ``mutants`` and ``equiv`` on the new RTL; the
+       slack of the four copies on sign-off's extraction.
+     - Run 20: the four copies have +2.662 to +3.698 ns of setup on the
+       final layout (+0.165 ns in run 19); worst setup +0.334 ns on another
+       path. Bench, mutants (30 of 30, 18 of 20) and equivalence pass. The
+       ECO still counts diodes as fanout (listed open).
+   * - P5
+     - ``scan_en`` was timed in no mode, so its tree to the scan-enable pins
+       was never checked.
+     - medium
+     - Capture mode leaves ``scan_en`` free, with the test controller's
+       budget of 0 to 3.6 ns.
+     - Sign-off ``slack`` in capture; ``make review-report`` gives its
+       latest and earliest arrival.
+     - Run 20: met in capture at both corners; latest arrival 27.59 ns
+       after the port at the slow corner (setup +8.267 ns), earliest 0.077
+       ns at the fast corner (hold +0.012 ns).
+   * - P6
+     - Nothing tested that the clock gates close, and two control mutants
+       that keep the engine clock running survived.
+     - medium
+     - The specification states when each gate is open. An own Icarus bench
+       (``make gate-check``) reads the enables and holds them to that rule
+       in reset, idle, BIST and around blocks. The sign-off bench reads only
+       ports and the mutants check strips assertions, so both stay as they
+       are.
+     - ``make gate-check`` in CI and ``make checks``; ``make
+       gate-check-mutants``.
+     - Passes on the RTL (10 s, in CI); ``make gate-check-mutants`` passes,
+       since the check fails on both engine mutants. The sign-off mutants
+       check still reports them as survivors.
+   * - P7
+     - The README claimed a tag that the repository does not keep, and this
+       document spoke of reviewers.
+     - low
+     - The README names release commits only. This document says what the
+       review was.
+     - Reading of the README and this document.
+     - Done at release 1.1.
 
 The suspicions that did not hold up were bank conflicts, the digit order of
 the transforms, packets that straddle a swap, deadlock between loader, engine

@@ -36,11 +36,16 @@ equal to the rebuilt ones.
    * - North pin order
      - ``fdps_north_pins.csv``
      - Pin, layer and position of every north pin, as recorded at freeze
+   * - Spare cells
+     - ``fdps_spares.csv``
+     - Instance, cell, centre and cluster of every spare cell and its tie
+       cells, for a metal-only ECO
 
-The figures below come from run 19, ``make signoff`` from a clean checkout
-of commit 7f42844, which ended in SIGNOFF PASS and built these views
-(runs/19_clean_signoff_pass.rst), unless another run is named. The LEF and
-both Liberty models of that run are committed under ``views/``.
+The figures below come from run 20, ``make signoff`` from a clean checkout
+of commit 1c1027c, which built these views (runs/20_spares_respin.rst),
+unless another run is named. The two Liberty models and the spare-cell list
+of that run are committed under ``views/``, and the LEF is unchanged from
+release 1.0.
 
 Outline and placement
 ---------------------
@@ -110,14 +115,14 @@ holds for the top's straps and rings over the block as well as elsewhere.
      - Value
      - Run, check
    * - Power at 140 MHz on the workload
-     - 113.8 mW (estimate)
-     - run 19, sign-off ``power``
+     - 109.9 mW (estimate)
+     - run 20, sign-off ``power``
    * - Static IR drop, fed over the TopMetal1 pins
-     - 0.147%, 1.76 mV (estimate)
-     - run 19, sign-off ``ir``
+     - 0.130%, 1.55 mV (estimate)
+     - run 20, sign-off ``ir``
    * - Leakage in the timing models
-     - 58.7 uW slow, 27.5 uW fast (estimate)
-     - run 19, ``make views``
+     - 58.6 uW slow, 27.7 uW fast (estimate)
+     - run 20, ``make views``
 
 The figures are estimates because the SRAMs enter them through their
 Liberty models and LEF abstracts, whose internal grid the drop analysis does
@@ -135,7 +140,7 @@ macro sees every edge during scan test.
 
 The insertion delay from the pin to the clock pins, late rising edge with
 the block's 5% OCV derates and a ``sg13g2_buf_4`` driving the pin, on the
-sign-off extraction (``make review-report``, run 19):
+sign-off extraction (``make review-report``, run 20):
 
 .. list-table::
    :header-rows: 1
@@ -144,14 +149,14 @@ sign-off extraction (``make review-report``, run 19):
      - Registers: shortest, mean, longest
      - SRAM clock pins: shortest, mean, longest
    * - Slow, 1.08 V, 125 C
-     - 2.121, 2.329, 2.863 ns
-     - 1.773, 1.948, 2.066 ns
+     - 1.919, 2.242, 2.757 ns
+     - 1.792, 1.928, 2.180 ns
    * - Fast, 1.32 V, -40 C
-     - 0.939, 1.033, 1.335 ns
-     - 0.785, 0.894, 0.970 ns
+     - 0.842, 0.994, 1.280 ns
+     - 0.793, 0.884, 1.053 ns
 
-The registers of the ports lie within -0.087 to +0.024 ns of the mean at the
-slow corner and -0.046 to +0.017 ns at the fast one.
+The registers of the ports lie within -0.075 to +0.129 ns of the mean at the
+slow corner and -0.037 to +0.065 ns at the fast one.
 The port budgets count from the mean arrival, so the top sees the block's
 ports as if they were clocked that much after its own edge at the pin.
 
@@ -225,15 +230,50 @@ and both ends of every chain lie near the south edge.
 
    * - Chains
      - Flops
-   * - 0, 2, 5
-     - 708 each
-   * - 1, 3, 4, 6, 7
+   * - 0 to 7
      - 709 each
 
-The lengths are those that ``make scan-check`` traced and shifted on run 19.
+The lengths are those that ``make scan-check`` traced and shifted on run 20.
+The spare flops are on no chain.
 Chains shift at 25 MHz with ``test_mode``, ``scan_en`` and ``rst_n`` high.
 Capture runs at 25 MHz with ``test_mode`` high and ``scan_en`` low. In
 function both ``test_mode`` and ``scan_en`` must be held low.
+
+``scan_en`` is timed in capture mode, where it is left free, against the
+test controller's budget of 0 to 3.6 ns after the mean clock arrival at the
+registers. Its tree reaches all 5,672 scan-enable pins. At the slow corner
+the latest arrival at a scan-enable pin is 27.59 ns after the port (33.45
+ns after the clock edge at ``clk_core``), which leaves +8.267 ns of setup at
+40 ns. At the fast corner the earliest arrival is 0.077 ns after the port,
+with +0.012 ns of hold (run 20, ``make review-report``). The test
+controller must therefore change ``scan_en`` at least 27.6 ns plus the
+flop's setup before the next active edge, and no earlier than its own
+clock-to-output after an edge. The fanout repair builds the tree with no
+timing on it, because function holds ``scan_en`` constant. In run 19 it was
+a chain up to 57 ``sg13g2_buf_1`` deep, slow but well inside the shift
+period.
+
+Spare cells
+-----------
+
+The block holds 78 clusters of spare cells for a metal-only ECO, 1,248
+cells and 15,285 um\ :sup:`2` with their tie cells (run 20). Each cluster
+holds one ``sg13g2_sdfrbpq_1``, one each of ``sg13g2_inv_1``,
+``sg13g2_inv_4``, ``sg13g2_buf_1``, ``sg13g2_buf_4``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1`` and ``sg13g2_mux2_1``, and two each of
+``sg13g2_nand2_1`` and ``sg13g2_nor2_1``. Every standard cell of the central
+band and the channels lies within 150 um of a complete cluster, and the
+clusters stand closer where the logic is densest.
+
+Every input of a spare is tied low through one of the cluster's four
+``sg13g2_tielo`` cells, and every output is open. A fix disconnects the
+inputs that it uses from their tie net, connects them and the output to its
+own nets, and routes only those nets. The spare flops are on no scan chain,
+and their clock, reset, ``SCD`` and ``SCE`` are tied, so a flop taken into
+use needs its clock from the nearest leaf of the tree and its reset.
+``fdps_spares.csv`` lists every spare and tie cell of the final layout by
+instance, cell, centre and cluster. The block carries no density fill on
+any layer.
 
 Timing models
 -------------
@@ -274,8 +314,8 @@ Liberty model holds that only as a setup arc against ``clk_core`` that
 contains the insertion delay, which makes the bound about 2 ns too easy at
 the slow corner. The top must keep the bound itself: its own delay to the
 ``rst_n`` pin plus the block's delay from the pin to the synchroniser must
-stay within one period. The block takes 1.08 ns of the 7.14 ns at the slow
-corner and 0.44 ns at the fast corner, its setup included (run 19).
+stay within one period. The block takes 1.15 ns of the 7.14 ns at the slow
+corner and 0.46 ns at the fast corner, its setup included (run 20).
 
 ``make views`` reads the views back in a top that holds the block as its one
 instance, from the LEF and each Liberty model, timed with ``fdps_func.sdc``
@@ -292,8 +332,10 @@ pins compares the LEF with the GDS and the north order with the
 specification. The timing check was seen to fail on a model whose arcs at
 ``m_axis_tvalid`` were made 60 ps slower (-0.067 ns at the fast corner).
 
-On run 19's final layout the top read the port slacks as follows (top less
-block, 214 input and 139 output slacks at each corner), and the check
+On run 20's final layout the check passed with the largest difference
++0.0994 ns at the slow corner (hold at ``s_axis_tlast``, 0.6 ps inside the
+tolerance) and -0.0289 ns at the fast corner. On run 19's final layout the
+top read the port slacks as follows (top less block, 214 input and 139 output slacks at each corner), and the check
 passed; on runs 16 and 18 the ranges were the same within 2 ps. The fast
 corner, where hold is judged, is within 28 ps; at the slow corner the top
 reads input hold up to 0.087 ns better than the block does.

@@ -267,10 +267,13 @@ the bank pairs. The constraints are written for three modes.
      - ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` = 1
    * - ``capture``
      - 40 ns
-     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``test_mode`` = 1
 
 ``test_mode`` is held high in shift as well, because the clock gates must
-pass every edge while the chains shift. ``rst_n`` is held released in shift,
+pass every edge while the chains shift. Capture leaves ``scan_en`` free with
+the scan ports' budget, so that its tree to every scan-enable pin is timed
+in one mode at the shift rate, and the paths of both of its states are
+timed there. ``rst_n`` is held released in shift,
 since the test bypass would otherwise clear every flop.
 
 .. list-table::
@@ -288,7 +291,7 @@ since the test bypass would otherwise clear every flop.
      - 0, 3.6 ns
      - ``sg13g2_buf_4``
      - 20 fF
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (capture only)
      - 0, 3.6 ns
      - ``sg13g2_buf_4``
      - 20 fF
@@ -365,8 +368,9 @@ none, and one with over 45% gets a second, which puts more spares in the
 engine, the crossbars and the stream stages. A logic cell still over 130 um
 from a cluster gets a cluster of its own. The 20 um left to the rule of 150
 um covers legalisation and the cells that the tree and the repairs add. On
-run 20's placement this gave 78 clusters (70 on the grid, 17 of its points
-dense), 1,248 cells with their ties and 15,285 um\ :sup:`2`.
+run 20's placement this gave 78 clusters (70 from 53 grid points, 17 of
+them dense, and 8 for uncovered cells), 1,248 cells with their ties and
+15,285 um\ :sup:`2`.
 
 Every input of a spare, the flop's clock, reset, ``SCD`` and ``SCE``
 included, is tied low through the cluster's own tie cells, at most eight pins
@@ -408,8 +412,8 @@ database under ``build/flow/results/ihp-sg13g2/fdps/base``.
        blockage between the pairs, power grid
      - ``2_floorplan.odb``
    * - ``place``
-     - Global placement, chain stitching, port buffers, repair of slew and
-       fanout, detailed placement, setup repair
+     - Global placement, chain stitching, spare cells, port buffers, repair
+       of slew and fanout, detailed placement, setup repair
      - ``3_place.odb``
    * - ``place-report``
      - Timing at both corners, electrical limits and a global route for

@@ -351,8 +351,8 @@ only on BIST read-back. The read-back check after ``bist_en`` falls in
 Own checks
 ----------
 
-Six scripts cover the requirements that the sign-off command does not
-measure, and the clock gate rule of the specification. Each has a target in
+Seven scripts cover the requirements that the sign-off command does not
+measure, the clock gate rule of the specification and the spare cells. Each has a target in
 ``scripts/checks.mk`` and takes its input from a make variable. A script exits
 non-zero on a miss, on a missing or unreadable input, and when a tool it calls
 fails or runs out of time.
@@ -388,6 +388,10 @@ fails or runs out of time.
      - ``scripts/check_floorplan.py``
      - none
      - ``6_final.odb`` and ``2_floorplan.odb``
+   * - ``spare-check``
+     - ``scripts/check_spares.py``
+     - ``SPARES_ODB``
+     - ``6_final.odb``
 
 The databases and the layout are read from the flow's results folder unless
 the variable names another file. The floorplan check is the one that CI runs
@@ -398,6 +402,35 @@ here run on the routed database.
 No clock-pin slew check is written, because no SDC of the project sets a
 transition limit on clock paths. The clock tree is held to the Liberty limits
 that the sign-off command's electrical check applies to every pin.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare check reads the final layout and the cluster mix of
+``flow/spare_cells.txt``. It fails when a cluster misses a cell or holds one
+of another type (a resized spare counts as touched), when a spare input is
+not on a tie net of its own cluster or a tie net has another load, a driver
+of its own or over eight loads, when a spare output is connected, when a
+spare other than a flop, a tie cell or a tie net has lost ``dont_touch``,
+when a spare is not FIRM, when a chain or ``scan_en`` reaches a spare flop,
+when a standard cell lies over 150 um (cell centre to cluster centre) from
+every complete cluster, and when the spares take under 1.0% or over 2.5% of
+the standard-cell area. Fill, antenna cells and the clock tree's cells in
+the clock corridor between the west bank pairs are left out of the distance
+rule, since that corridor holds no logic. The check also writes the spare
+list as CSV.
+
+``make spare-check-fail`` copies the layout, removes the complete cluster on
+which the most cells depend, and passes only if the check then fails. On run
+20's final layout it removed cluster 063 and the check failed with::
+
+   FAIL every cluster holds the 12 listed cells: 1 (cluster 063 absent)
+   FAIL 319 of 43375 cells over 150 um from a complete cluster, the worst
+   hold15650 (sg13g2_dlygate4sd3_1) at 191.6 um from one
+
+On the unchanged layout it passed: 78 complete clusters, 15,285
+um\ :sup:`2` (1.95% of the standard cells), the farthest cell 132.8 um from
+a complete cluster.
 
 Scan shift
 ~~~~~~~~~~

@@ -210,3 +210,13 @@ without fill.
      - 0 (sign-off)
      - 772,016
      - ``19_clean_signoff_pass.rst``
+   * - 20
+     - 1c1027c
+     - make signoff from a clean checkout, uninterrupted, with spare cells, one ``init_wr_en`` a bank pair, per-net estimates in the ECO and repair margins from placement: every check passes but ``rebuilt`` (release 1.0's committed models)
+     - +0.334 (sign-off)
+     - 0 (sign-off)
+     - +0.006 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 782,489
+     - ``20_spares_respin.rst``
