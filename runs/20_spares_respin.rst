@@ -322,6 +322,62 @@ Release bars
 The release commit adds to 1c1027c this record, run 20's views with their
 ``[[rebuilt]]`` entries, the own checks of the spare cells and the clock
 gates, the review report's new sections, the congestion check's fix and the
-documents. ``signoff run signoff/fdps.toml --release`` is run at it in the
-run's checkout on its build folder.
+documents. ``signoff run signoff/fdps.toml --release`` at the release commit
+6830abd, in the run's checkout on its build folder (6 threads), held the
+four committed views to the built ones and the figures to
+``runs/signoff.csv``, and left out the kit's extra DRC rules, as a release of
+over 10,000 cells does:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  structure    6 of 6 items passed, 31 s
+   PASS  bench        14 of 14 items passed, 48 s
+   PASS  equiv        6 of 6 items passed, 82 s
+   PASS  coverage     3 of 3 items passed, 88 s
+   PASS  antenna      1 of 1 items passed, 179 s
+   PASS  grid         7 of 7 items passed, 203 s
+   PASS  placement    3 of 3 items passed, 226 s
+   PASS  crossings    6 of 6 items passed, 301 s
+   PASS  macros       7 of 7 items passed, 468 s
+   PASS  parasitics   3 of 3 items passed, 471 s
+   PASS  electrical   28 of 28 items passed, 473 s
+   PASS  slack        57 of 57 items passed, 478 s
+   PASS  corners      15 of 15 items passed, 479 s
+   PASS  power        3 of 3 items passed, 546 s
+   PASS  routing      6 of 6 items passed, 549 s
+   PASS  constrained  26 of 26 items passed, 737 s
+   PASS  clocks       15 of 15 items passed, 738 s
+   PASS  exceptions   3 of 3 items passed, 738 s
+   PASS  sdc          29 of 29 items passed, 740 s
+   PASS  lvs          10 of 10 items passed, 1013 s
+   PASS  gatesim      22 of 22 items passed, 1071 s
+   PASS  ir           2 of 2 items passed, 1137 s
+   PASS  rtl          6 of 6 items passed, 1188 s
+   PASS  mutants      2 of 2 items passed, 1250 s
+   PASS  drc          3 of 3 items passed, 1290 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fdps: 31 passed; not applicable: frozen, levels, faults
+
+CI passed at 6830abd with an empty HOME in 17 min 27 s, while the release
+bars and run 21 shared the machine.
+
+Run 21
+------
+
+Run 21 is ``make signoff NUM_CORES=8`` from a clean checkout of 2b4f875,
+whose layout flow equals 1c1027c's and whose committed views are run 20's,
+started at 14:50 beside the release work. It is to show that a clean run of
+the release's flow ends in SIGNOFF PASS with ``rebuilt`` included. Its
+synthesised netlist, floorplan, placement and clock tree databases equal
+run 20's byte for byte (``1_2_yosys.v``, ``2_floorplan.odb``,
+``3_place.odb``, ``4_cts.odb``, md5 compared). It had not ended when this
+record was written.
 

@@ -22,23 +22,28 @@ Every check of the sign-off command passed there but `rebuilt`, which held
 release 1.0's committed Liberty models against the new ones: **SIGNOFF FAIL
 fdps: 29 passed; failed: rebuilt** (runs/20_spares_respin.rst).
 
-Release 1.1 adds to 1c1027c run 20's views under
+Release 1.1 is commit 6830abd. It adds to 1c1027c run 20's views under
 `views/` (the two Liberty models and the spare-cell list, with a
 `[[rebuilt]]` entry for the list), the own checks of the spare cells and the
 clock gates, the review report's new sections, a fix of the congestion
 check, and the documents. The RTL, constraints and layout flow are those of
-1c1027c. Its release bars are run on run 20's build (run 20's record,
-section Release bars).
+1c1027c. The release bars (`signoff run signoff/fdps.toml --release`) at
+6830abd on run 20's build end in **SIGNOFF PASS fdps: 31 passed** (the four
+committed views equal the built ones, and the figures equal
+`runs/signoff.csv`), and CI passed there (run 20's record, section Release
+bars). The commit after it adds only that record.
 
 Release 1.0 was commit e4f2ed2, signed off from run 19 at 7f42844 (`SIGNOFF
 PASS fdps: 29 passed`, and 31 passed under `--release`).
 
 Open at release 1.1:
 
-* No `make signoff` from a clean checkout of the release commit has ended
-  yet. The layout flow is 1c1027c's and repeats exactly at 8 threads; run
-  21, started at 2b4f875 from a clean checkout, is to show it; its result is
-  in its record once it ends.
+* No `make signoff` from a clean checkout of the release's flow has yet
+  ended in SIGNOFF PASS: run 20 failed `rebuilt` against release 1.0's
+  models. The layout flow is 1c1027c's and repeats exactly at 8 threads.
+  Run 21, from a clean checkout of 2b4f875 (run 20's views committed),
+  matched run 20's databases byte for byte through the clock tree and had
+  not ended when this was written.
 * Hold is +0.006 ns at the fast corner, against release 1.0's +0.036 ns
   (run 20's record, section Readings of the ECO rounds). Setup is +0.334 ns,
   against +0.165 ns.
@@ -71,7 +76,7 @@ layout-image`).
 | Output against the model | bit for bit | all bench runs match, on the RTL and on the synthesised and final netlists | sign-off `bench`, `gatesim`, run 20, 1c1027c |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage`, run 20, 1c1027c |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the gate check catches the two that survive | sign-off `mutants`, run 20, 1c1027c; `make gate-check-mutants` |
-| Clock gates close in reset and idle | the specification's rule | met in reset, idle, BIST and around blocks | `make gate-check`, b9cbe92 |
+| Clock gates close in reset and idle | the specification's rule | met in reset, idle, BIST and around blocks | `make gate-check`, b9cbe92 and CI at 6830abd |
 | Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | slack at least 0 | +0.334 ns, met in every mode (release 1.0: +0.165 ns) | sign-off `slack`, run 20, 1c1027c |
 | Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.006 ns at the fast corner, +0.111 ns at the slow one, met in every mode (release 1.0: +0.036 ns) | sign-off `slack`, run 20, 1c1027c |
 | Recovery and removal | slack at least 0 | met in every mode (removal +0.109 ns in function, fast) | sign-off `slack`, run 20, 1c1027c |
@@ -94,7 +99,7 @@ layout-image`).
 | No shape on TopMetal2 | none | no shape | `make checks`, run 20 |
 | No control output unknown after reset (Icarus) | none | none | `make checks`, run 20 |
 | Hand-off views read back | pins and port timing as the block's | pins, north order, TopMetal2 and port slacks pass (within 0.0994 ns slow against a tolerance of 0.10, 0.029 ns fast) | `make views`, run 20, 1c1027c |
-| Sign-off | SIGNOFF PASS at 140 MHz | run 20: 29 checks pass, `rebuilt` fails against release 1.0's models | run 20, 1c1027c |
+| Sign-off | SIGNOFF PASS at 140 MHz | run 20: 29 checks pass, `rebuilt` fails against release 1.0's models; **SIGNOFF PASS**, 31 checks, under `--release` at 6830abd on run 20's build | run 20, 1c1027c; 6830abd |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
