@@ -321,11 +321,15 @@ bits have a reset. The modes are ``func`` (7.14 ns), ``shift`` (40 ns,
 Floorplan
 ---------
 
-The RTL is frozen as it stands at commit 5b5af20, and with it the outline
-and the north pins. The die is 2237.76 by 1398.60 um (3,129,731
-um\ :sup:`2`), the core 2217.60 by 1375.92 um, and the starting utilisation
-of cells and macros 45.89%. Changes after the freeze are ECOs on the routed
-database.
+The RTL was frozen at commit 5b5af20, and with it the outline and the north
+pins. The die is 2237.76 by 1398.60 um (3,129,731 um\ :sup:`2`), the core
+2217.60 by 1375.92 um, and the starting utilisation of cells and macros
+45.89%. One change came after the freeze, in the base-layer respin of
+release 1.1 (commit 1c1027c): ``init_wr_en`` became one register for each
+bank pair, equal in every cycle to the single one, because the single
+register drove all four pairs across the macro field and held the worst
+setup path of release 1.0. The outline and the north pins did not change.
+Other changes after the freeze are ECOs on the routed database.
 
 The block is a rectangle of 1.6 to 1, long side north, sized for 46%
 utilisation of the cells and macros of the netlist that the floorplan sees.

@@ -27,7 +27,8 @@ Release 1.1 is commit 6830abd. It adds to 1c1027c run 20's views under
 `[[rebuilt]]` entry for the list), the own checks of the spare cells and the
 clock gates, the review report's new sections, a fix of the congestion
 check, and the documents. The RTL, constraints and layout flow are those of
-1c1027c. The release bars (`signoff run signoff/fdps.toml --release`) at
+1c1027c. The RTL was frozen at 5b5af20; the one change since, the copies of
+`init_wr_en`, is in the specification (section Floorplan). The release bars (`signoff run signoff/fdps.toml --release`) at
 6830abd on run 20's build end in **SIGNOFF PASS fdps: 31 passed** (the four
 committed views equal the built ones, and the figures equal
 `runs/signoff.csv`), and CI passed there (run 20's record, section Release
