@@ -259,8 +259,10 @@ corner (README and run 20's record).
        nearest each limit. Target: at most 80% at the slow corner.
      - Missed by one output in run 20: ``_41386_/X``, a ``mux2_1`` of the
        BIST read-back driving one register 600 um away, at 80.4% (241.2 fF
-       of 300); every other output at most 75.0%, the former worst
-       registers included. Slew: outputs at most 78.1%, SRAM inputs 75.1%.
+       of 300), whose net routes at twice the estimate that
+       ``repair_design`` judges it on; every other output at most 75.0%,
+       the former worst registers included. Slew: outputs at most 78.1%,
+       SRAM inputs 75.1%.
    * - P4
      - The worst setup path (+0.165 ns in run 19) was not traced.
      - medium

@@ -188,9 +188,13 @@ views came within 0.6 ps of its tolerance, at the hold of ``s_axis_tlast``.
 The capacitance target of 80% is missed by one output. ``_41386_`` is a
 ``sg13g2_mux2_1`` of the BIST read-back path at (2076, 1092) um that drives
 one register, ``g_bank[2].u_bank_pair.bist_b_data[23]``, about 600 um away.
-The driver step takes only buffers, inverters and scan flops, and why the
-ECO rounds' ``repair_design`` with its 30% margin left this net was not
-traced. The first round gave 101 scan flops the drive of two and 208
+Its net routes at about twice its placement estimate: on the extractions
+that the three rounds read it carried 247, 252 and 241 fF, and the placement
+estimate of the first round's layout gives 132 fF. ``repair_design`` judges
+the net on that estimate, so its 30% margin never takes it, and the driver
+step, which reads the extraction, takes only buffers, inverters and scan
+flops. A buffer after a logic gate over 70% of its limit on the extraction
+would take it; it is not in the flow. The first round gave 101 scan flops the drive of two and 208
 buffers and inverters the drive of four; the registers that ended release
 1.0 near their limit are now at most 75.0% (``a_dout_q[22]``, 450.2 fF of
 600).

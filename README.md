@@ -50,9 +50,11 @@ Open at release 1.1:
   against +0.165 ns.
 * One standard-cell output stands at 80.4% of its capacitance limit, over
   the target of 80%: `_41386_/X`, a `sg13g2_mux2_1` of the BIST read-back
-  path driving one register about 600 um away (241.2 fF of 300). It is a
-  logic gate, which the ECO's driver step does not take, and why the rounds'
-  `repair_design` with its 30% margin left it was not traced. Every other
+  path driving one register about 600 um away (241.2 fF of 300). Its net
+  routes at about twice its placement estimate (250 fF extracted on the
+  first round's layout, 132 fF estimated). The ECO's `repair_design` judges
+  the net on that estimate, and the driver step, which reads the
+  extraction, takes only buffers, inverters and scan flops. Every other
   output is at most 75.0%, and every output at most 78.1% of its slew limit.
 * The ECO's `repair_design` counts antenna diodes toward the fanout limit,
   which sign-off does not, and then splits such nets behind a `buf_1`. It
