@@ -380,8 +380,10 @@ Run 21 is ``make signoff NUM_CORES=8`` from a clean checkout of 2b4f875,
 whose layout flow equals 1c1027c's and whose committed views are run 20's,
 started at 14:50 beside the release work. It is to show that a clean run of
 the release's flow ends in SIGNOFF PASS with ``rebuilt`` included. Its
-synthesised netlist, floorplan, placement and clock tree databases equal
-run 20's byte for byte (``1_2_yosys.v``, ``2_floorplan.odb``,
-``3_place.odb``, ``4_cts.odb``, md5 compared). It had not ended when this
-record was written.
+base flow equals run 20's byte for byte at every saved stage that was
+compared (md5 of ``1_2_yosys.v``, ``2_floorplan.odb``, ``3_place.odb``,
+``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb``, ``6_final.odb`` and
+``6_final.v``; the base ``6_final.odb`` is 22287a38...), in 96 minutes. Its
+ECO rounds had not ended when this record was written, and a run of about
+four hours cannot end within the working session that started it.
 

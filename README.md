@@ -43,8 +43,8 @@ Open at release 1.1:
   ended in SIGNOFF PASS: run 20 failed `rebuilt` against release 1.0's
   models. The layout flow is 1c1027c's and repeats exactly at 8 threads.
   Run 21, from a clean checkout of 2b4f875 (run 20's views committed),
-  matched run 20's databases byte for byte through the clock tree and had
-  not ended when this was written.
+  matched run 20's base flow byte for byte through the final base layout
+  and had not ended its ECO rounds when this was written.
 * Hold is +0.006 ns at the fast corner, against release 1.0's +0.036 ns
   (run 20's record, section Readings of the ECO rounds). Setup is +0.334 ns,
   against +0.165 ns.
