@@ -87,12 +87,12 @@ report_tns
 # trial of the buffer step made before it were left open (4 nets, routing check on run 16's layouts).
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/upsize_drivers.tcl
-if {[fdps_upsize_drivers slow] > 0} {
+if {[fdps_upsize_drivers slow [expr {$::env(ECO_STEPS) eq "drivers"}]] > 0} {
   fdps_read_parasitics
 }
 # ECO_STEPS = drivers: the last round, on the extraction of a layout that the full rounds left. It only gives
-# overloaded buffers and inverters the drive of four and checks hold, so that it makes no net whose load only
-# the estimate knows.
+# overloaded buffers and inverters the drive of four and logic gates the drive of two, and repairs hold to the
+# margin, so that the only nets whose load only the estimate knows are those of a few hold buffers.
 if {$::env(ECO_STEPS) eq "drivers"} {
   utl::info FLW 988 "ECO: drivers only"
 } else {
@@ -122,12 +122,13 @@ repair_timing_helper -setup
 # parasitics are therefore read again after repair_design and before the hold repair, so that nets left as
 # they were take the extraction and only new or reconnected nets keep an estimate, and hold is read again
 # after it and repaired again while a miss remains.
-# The drivers-only round repairs hold only where an endpoint misses: its input passed the full rounds' hold
-# repair at the margin, and only a stronger driver can speed a path up.
+# The drivers-only round repairs hold only where its extraction reads an endpoint under the margin. The full
+# rounds repair hold to the margin on estimates for the nets that they made, and routing those nets costs
+# some of it: run 20's second round read +0.031 ns and its layout +0.007 ns at sign-off, and a third round
+# that repaired only misses left +0.006 ns. Trial t29 repaired that layout to the margin in such a round: 5
+# endpoints, 5 buffers, +0.031 ns at sign-off in mode func.
 set hold_check_margin $::env(HOLD_SLACK_MARGIN)
-if {$::env(ECO_STEPS) eq "drivers"} {
-  set hold_check_margin 0.0
-} else {
+if {$::env(ECO_STEPS) ne "drivers"} {
   fdps_read_parasitics
   repair_timing_helper -hold
 }

@@ -67,9 +67,10 @@ layout: place
 # repairs again while an endpoint is under the margin (up to three passes). The driver step runs again after repair_design, on the estimate of its new
 # nets (run 18 missed the capacitance limit on a buffer that it made). The estimate of a net that a round
 # makes can still be half of what its route gives around the macros (run 18: 186 fF estimated, 366 fF routed),
-# so the third round reads the extraction of the second's layout and only gives buffers and inverters over 60%
-# of their limit the drive of four, makes no new net, and repairs hold only where an endpoint misses (trial
-# t26 on run 18's final layout: 7 drivers, fanout15816/X among them).
+# so the third round reads the extraction of the second's layout, gives buffers and inverters over 60% of
+# their limit the drive of four and logic gates the drive of two (trial t26 on run 18's final layout: 7
+# drivers, fanout15816/X among them; trial t29 on run 20's: 11 gates and 2 buffers), and repairs hold to the
+# margin with buffers, the only nets that it makes (trial t29: 5, hold +0.006 to +0.031 ns in mode func).
 ECO_PARASITICS = $(CURDIR)/build/signoff/eco-input
 ECO_SPEFS = "slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef"
 

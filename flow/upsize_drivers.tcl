@@ -16,7 +16,13 @@
 # nets across the rows that no other step takes (run 19: 286.8 fF of 300 at a BIST read-back register; trial
 # t28 swapped 84 on run 18's layout and left every output under 83% of its limit).
 
-proc fdps_upsize_drivers {corner} {
+#
+# With logic set (the drivers-only round), logic gates of drive 1 that have a drive of two in the library get
+# it on the same rule. repair_design judges a net on its placement estimate, which around the macros can be
+# half of the route: run 20's final layout left a sg13g2_mux2_1 of the BIST read-back, _41386_/X, at 241 fF
+# of 300 (80.4%), whose net the placement estimate gave 132 fF. Trial t29 on that layout swapped 11 gates,
+# it among them (10 mux2, 1 nand2), and two buffers.
+proc fdps_upsize_drivers {corner {logic 0}} {
   # Liberty limits at the slow corner, pF (sg13g2_stdcell_slow_1p08V_125C)
   set swaps {
     sg13g2_buf_1 {0.3 sg13g2_buf_4}
@@ -25,6 +31,17 @@ proc fdps_upsize_drivers {corner} {
     sg13g2_inv_2 {0.6 sg13g2_inv_4}
     sg13g2_sdfrbpq_1 {0.3 sg13g2_sdfrbpq_2}
     sg13g2_sdfrbp_1 {0.3 sg13g2_sdfrbp_2}
+  }
+  if {$logic} {
+    foreach gate {a21o a21oi and2 and3 and4 mux2 nand2 nand2b nor2 nor2b nor3 nor4 or2 or3 or4} {
+      set weak [sta::find_liberty_cell sg13g2_${gate}_1]
+      set strong [sta::find_liberty_cell sg13g2_${gate}_2]
+      if {$weak eq "" || $strong eq ""} {
+        utl::error FLW 999 "upsize_drivers: no sg13g2_${gate}_1 or sg13g2_${gate}_2 in the libraries"
+      }
+      # the limit is the one that the report prints for the pin
+      dict set swaps sg13g2_${gate}_1 [list "" sg13g2_${gate}_2]
+    }
   }
   # report_check_types lists output pins by capacitance slack, worst first. A candidate has less slack
   # than 40% of its limit, so at most 0.24 pF: the list must reach past 0.3 pF.
@@ -61,6 +78,9 @@ proc fdps_upsize_drivers {corner} {
       continue
     }
     lassign [dict get $swaps $master] lib_limit stronger
+    if {$lib_limit eq ""} {
+      set lib_limit $limit
+    }
     if {$cap <= 0.6 * $lib_limit} {
       continue
     }
