@@ -383,7 +383,8 @@ the release's flow ends in SIGNOFF PASS with ``rebuilt`` included. Its
 base flow equals run 20's byte for byte at every saved stage that was
 compared (md5 of ``1_2_yosys.v``, ``2_floorplan.odb``, ``3_place.odb``,
 ``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb``, ``6_final.odb`` and
-``6_final.v``; the base ``6_final.odb`` is 22287a38...), in 96 minutes. Its
-ECO rounds had not ended when this record was written, and a run of about
-four hours cannot end within the working session that started it.
+``6_final.v``; the base ``6_final.odb`` is 22287a38...), in 96 minutes. It
+was stopped in its ECO rounds by the end of the working session that started
+it. Run 22, from a clean checkout of 159ab24, then ran to its end and passed
+(its own record).
 

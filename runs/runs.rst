@@ -220,3 +220,13 @@ without fill.
      - 0 (sign-off)
      - 782,489
      - ``20_spares_respin.rst``
+   * - 22
+     - 159ab24
+     - make signoff from a clean checkout of the release flow (6830abd's RTL, constraints, flow and views), uninterrupted: **SIGNOFF PASS**, ``rebuilt`` included; every database and figure equal to run 20's
+     - +0.334 (sign-off)
+     - 0 (sign-off)
+     - +0.006 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 782,489
+     - ``22_clean_release_flow.rst``

@@ -32,19 +32,18 @@ check, and the documents. The RTL, constraints and layout flow are those of
 6830abd on run 20's build end in **SIGNOFF PASS fdps: 31 passed** (the four
 committed views equal the built ones, and the figures equal
 `runs/signoff.csv`), and CI passed there (run 20's record, section Release
-bars). The commit after it adds only that record.
+bars). The commits after it add records and documents only.
+
+Run 22, `make signoff NUM_CORES=8` from a clean checkout of 159ab24 (the
+release's RTL, constraints, flow and views, with records added), ended in
+**SIGNOFF PASS fdps: 30 passed**, `rebuilt` included, with every database,
+view and figure equal to run 20's (runs/22_clean_release_flow.rst).
 
 Release 1.0 was commit e4f2ed2, signed off from run 19 at 7f42844 (`SIGNOFF
 PASS fdps: 29 passed`, and 31 passed under `--release`).
 
 Open at release 1.1:
 
-* No `make signoff` from a clean checkout of the release's flow has yet
-  ended in SIGNOFF PASS: run 20 failed `rebuilt` against release 1.0's
-  models. The layout flow is 1c1027c's and repeats exactly at 8 threads.
-  Run 21, from a clean checkout of 2b4f875 (run 20's views committed),
-  matched run 20's base flow byte for byte through the final base layout
-  and had not ended its ECO rounds when this was written.
 * Hold is +0.006 ns at the fast corner, against release 1.0's +0.036 ns
   (run 20's record, section Readings of the ECO rounds). Setup is +0.334 ns,
   against +0.165 ns.
@@ -102,7 +101,7 @@ layout-image`).
 | No shape on TopMetal2 | none | no shape | `make checks`, run 20 |
 | No control output unknown after reset (Icarus) | none | none | `make checks`, run 20 |
 | Hand-off views read back | pins and port timing as the block's | pins, north order, TopMetal2 and port slacks pass (within 0.0994 ns slow against a tolerance of 0.10, 0.029 ns fast) | `make views`, run 20, 1c1027c |
-| Sign-off | SIGNOFF PASS at 140 MHz | run 20: 29 checks pass, `rebuilt` fails against release 1.0's models; **SIGNOFF PASS**, 31 checks, under `--release` at 6830abd on run 20's build | run 20, 1c1027c; 6830abd |
+| Sign-off | SIGNOFF PASS at 140 MHz | run 20: 29 checks pass, `rebuilt` fails against release 1.0's models; **SIGNOFF PASS**, 31 checks, under `--release` at 6830abd on run 20's build; run 22 from a clean checkout: **SIGNOFF PASS**, 30 checks, `rebuilt` included | run 20, 1c1027c; 6830abd; run 22, 159ab24 |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
 width was set to 14 bits, the width that comes nearest the estimate, and the
