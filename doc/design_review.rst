@@ -262,7 +262,9 @@ corner (README and run 20's record).
        of 300), whose net routes at twice the estimate that
        ``repair_design`` judges it on; every other output at most 75.0%,
        the former worst registers included. Slew: outputs at most 78.1%,
-       SRAM inputs 75.1%.
+       SRAM inputs 75.1%. Met after the release by the head's flow, whose
+       third ECO round also gives logic gates the drive of two (run 23 at
+       f27cfc4: every output at most 75.0%, SIGNOFF PASS).
    * - P4
      - The worst setup path (+0.165 ns in run 19) was not traced.
      - medium

@@ -560,6 +560,22 @@ heaviest at 207.5 fF of 300), gave 8 the drive of four, changed or moved 19
 cells and routed 36 nets again; hold read +0.033 ns there, and sign-off
 passed every check.
 
+Run 20's third round found no endpoint under 0 and left hold at +0.0056 ns at
+the fast corner, where round 2 had repaired to its 0.03 ns margin on the
+estimate and sign-off read its layout at +0.007 ns: routing round 2's 40 hold
+buffers had taken the rest. It also left ``_41386_/X``, a ``sg13g2_mux2_1``,
+at 80.4% of its capacitance limit, a logic gate that the driver step did not
+take. The third round now gives logic gates of drive 1 over 60% of their
+limit the drive of two, where the library has one, and repairs hold to the
+margin on its extraction. Its only new nets are then those of a few hold
+buffers near their endpoints. Trial t29 ran such a round on run 20's final
+layout (11 gates, 2 buffers, 5 hold buffers): hold +0.031 ns in mode func
+at the fast corner, the worst output at 75.0% of its limit, setup unchanged.
+Trial t30 ran the third round so on run 20's second-round layout, as a
+clean run does (11 gates, 1 scan flop, 4 buffers, 6 hold buffers, 62 cells changed or
+moved): sign-off's layout and timing checks passed, hold +0.029 ns in
+function, setup +0.335 ns.
+
 Up to release 1.0 the outputs closest to their capacitance limit were
 register outputs, which no step took: the SRAM read-data and BIST read-back
 registers stand at the macro pins and drive nets across the rows. On run

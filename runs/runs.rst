@@ -230,3 +230,13 @@ without fill.
      - 0 (sign-off)
      - 782,489
      - ``22_clean_release_flow.rst``
+   * - 23
+     - f27cfc4
+     - make signoff from a clean checkout, uninterrupted, with the third ECO round also swapping logic gates and repairing hold to the margin: **SIGNOFF PASS**, ``rebuilt`` included (release 1.1's views, within tolerance); P3's 80% met
+     - +0.335 (sign-off)
+     - 0 (sign-off)
+     - +0.012 (sign-off, fast, capture); +0.029 in function
+     - 0
+     - 0 (sign-off)
+     - 782,603
+     - ``23_last_round_hold.rst``

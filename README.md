@@ -39,16 +39,30 @@ release's RTL, constraints, flow and views, with records added), ended in
 **SIGNOFF PASS fdps: 30 passed**, `rebuilt` included, with every database,
 view and figure equal to run 20's (runs/22_clean_release_flow.rst).
 
+After the release, commit f27cfc4 changes the ECO's third round only: it
+also gives logic gates of drive 1 over 60% of their capacitance limit the
+drive of two, and repairs hold to the 0.03 ns margin on its extraction
+instead of repairing only misses. Run 23, `make signoff NUM_CORES=8` from a
+clean checkout of f27cfc4, ended in **SIGNOFF PASS fdps: 30 passed**, with hold at +0.029
+ns in function at the fast corner and every output at most 75.0% of its
+capacitance limit (runs/23_last_round_hold.rst). It is not a release: its
+views are not committed, and `rebuilt` passed it against release 1.1's
+views within the sign-off command's tolerance. Release 1.1 stays 6830abd.
+
 Release 1.0 was commit e4f2ed2, signed off from run 19 at 7f42844 (`SIGNOFF
 PASS fdps: 29 passed`, and 31 passed under `--release`).
 
 Open at release 1.1:
 
 * Hold is +0.006 ns at the fast corner, against release 1.0's +0.036 ns
-  (run 20's record, section Readings of the ECO rounds). Setup is +0.334 ns,
+  (run 20's record, section Readings of the ECO rounds). The head's flow
+  (run 23) reaches +0.029 ns in function; the worst hold of all modes is
+  then +0.012 ns, capture mode's `scan_en` at a scan-enable pin, a path
+  that the flow does not time. Setup is +0.334 ns,
   against +0.165 ns.
-* One standard-cell output stands at 80.4% of its capacitance limit, over
-  the target of 80%: `_41386_/X`, a `sg13g2_mux2_1` of the BIST read-back
+* At release 1.1 one standard-cell output stands at 80.4% of its
+  capacitance limit, over the target of 80% (the head's flow, run 23,
+  meets it): `_41386_/X`, a `sg13g2_mux2_1` of the BIST read-back
   path driving one register about 600 um away (241.2 fF of 300). Its net
   routes at about twice its placement estimate (250 fF extracted on the
   first round's layout, 132 fF estimated). The ECO's `repair_design` judges
@@ -142,7 +156,7 @@ off.
 | `make vectors` | Writes the bench vectors in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
 | `make layout` | Placement, clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Timing ECO on the routed database in three rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1`, `eco2` and `eco` with their own report and GDS. Each full round first gives heavily loaded buffers and inverters the drive of four, buffers weak drivers and macro inputs of slow nets, and puts a clock buffer before clock pins near the clock slew bar (`flow/upsize_drivers.tcl`), then repairs design rules, setup and hold; the third only gives overloaded buffers and inverters the drive of four and repairs hold where an endpoint misses |
+| `make eco` | Timing ECO on the routed database in three rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1`, `eco2` and `eco` with their own report and GDS. Each full round first gives heavily loaded buffers and inverters the drive of four, buffers weak drivers and macro inputs of slow nets, and puts a clock buffer before clock pins near the clock slew bar (`flow/upsize_drivers.tcl`), then repairs design rules, setup and hold; the third only gives overloaded buffers and inverters the drive of four and logic gates the drive of two, and repairs hold to the margin on its extraction |
 | `make signoff` | The whole flow and the ECO, then the hand-off views, `signoff run --record` on the ECO's layout (which can then hold committed views to the ones just built), the own checks (`make checks`), and the review and size reports on sign-off's extraction |
 | `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, the floorplan check on the routed database, the spare cells (`spare-check`) and the clock gates (`gate-check`). `make spare-check-fail` and `make gate-check-mutants` show the last two failing on a layout without one cluster and on the two engine mutants |
 | `make review-report` | Clock arrivals at the registers and SRAMs, the longest net at each SRAM pin group, the slack of the review findings DR7 and DR8, the ten outputs nearest their capacitance and slew limits, and `scan_en`'s arrival and slack in capture, one session a corner (`REVIEW_SPEF_DIR` names sign-off's extraction) |
