@@ -32,7 +32,8 @@ check, and the documents. The RTL, constraints and layout flow are those of
 6830abd on run 20's build end in **SIGNOFF PASS fdps: 31 passed** (the four
 committed views equal the built ones, and the figures equal
 `runs/signoff.csv`), and CI passed there (run 20's record, section Release
-bars). The commits after it add records and documents only.
+bars). The commits after it add records and documents, but f27cfc4,
+which changes the ECO's third round (below).
 
 Run 22, `make signoff NUM_CORES=8` from a clean checkout of 159ab24 (the
 release's RTL, constraints, flow and views, with records added), ended in
