@@ -89,14 +89,20 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # capacitance and slew limit free, so that register outputs at the macro pins are sized or buffered early.
 export CAP_MARGIN = 25
 export SLEW_MARGIN = 25
-export HOLD_SLACK_MARGIN = 0.03
+# Sign-off's hold bar is 0.036 ns, and the routes of the last round's hold buffers cost up to 10 ps of it.
+export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the clock tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 binds the clock tree too. The stock choice built the whole tree from
+# sg13g2_buf_16 every 100 um and balanced it with dummy loads: 1,760 cells and 66,088 um2 in release 1.1, and
+# 37.6 mW of its 109.9. Leaves of sg13g2_buf_4 for up to 8 sinks within 60 um, sg13g2_buf_8 every 200 um on
+# Metal4 and Metal5 and a sg13g2_buf_16 root, with no dummy loads, gave 1,141 cells, 22,459 um2 and a clock
+# estimate of 15.8 mW at the clock-tree stage (trial c1 of run 24); balance_tree.tcl then aligns the branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -103,7 +103,10 @@ if {[fdps_buffer_slow_drivers slow] > 0} {
 if {[fdps_buffer_slow_clock_pins typ 0.150] > 0} {
   fdps_read_parasitics
 }
+source $::env(FLOW_DIR)/diodes.tcl
+fdps_detach_diodes
 repair_design_helper
+fdps_attach_diodes
 fdps_read_parasitics
 # repair_design's own buffers drive nets that only the estimate knows, and the estimate is short where a net
 # runs around the macros: in run 18's second round repair_design put a sg13g2_buf_1 (fanout15816) on a net of

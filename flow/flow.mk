@@ -31,7 +31,7 @@ place-report: place
 
 # BACK END
 # Each stage starts from the database that the stage before it saved.
-.PHONY: cts grt route finish layout eco layout-image review-report size-report
+.PHONY: cts grt route finish layout eco layout-image tree-image review-report size-report
 
 cts:
 	$(ORFS) do-cts
@@ -99,6 +99,13 @@ layout-image:
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image_final.tcl RUN_LOG_NAME_STEM=6_image
 	convert $(FLOW_WORK)/reports/ihp-sg13g2/fdps/$(FINAL_VARIANT)/6_final_small.png -colors 16 PNG8:runs/layout.png
 
+# Small picture of the clock tree and the spare cells on the final layout, written to runs/clock_tree.png in 32
+# colours: clock buffers and inverters (dummy loads included) yellow, spare cells cyan with a ring on each
+# cluster, macros blue, rows grey, other cells left out
+tree-image:
+	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image_tree.tcl RUN_LOG_NAME_STEM=6_tree_image
+	convert $(FLOW_WORK)/reports/ihp-sg13g2/fdps/$(FINAL_VARIANT)/6_clock_tree.png -colors 32 PNG8:runs/clock_tree.png
+
 # Slack of the review findings DR7 and DR8, clock arrivals and the SRAM pin nets on the final layout, in one
 # session a corner. REVIEW_SPEF_DIR names sign-off's extraction (its parasitics folder, one file a corner);
 # left empty, the flow's own 6_final.spef serves both corners. flow/set_rc.tcl names both corners, so these
@@ -159,3 +166,15 @@ VIEWS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 views-check:
 	$(VIEWS_KLAYOUT_PYTHON) scripts/check_views_pins.py $(VIEWS_DIR) doc/specification.rst
 	$(PYTHON) scripts/check_views_timing.py $(VIEWS_DIR) $(FINAL_RESULTS)/6_final.odb $(VIEWS_DIR)/checks
+
+# Clock tree and scan-enable tree of one stage (TREE_STAGE: 4_cts, 5_1_grt, 6_final) on the stage's own
+# estimate, one session a corner; TREE_ACTIVITY names a sign-off power run's activity.tcl for the power
+# estimate at the typical corner.
+TREE_STAGE ?= 4_cts
+TREE_VARIANT ?= base
+TREE_ACTIVITY ?=
+tree-report:
+	for corner in slow fast typ; do \
+	  $(ORFS) FLOW_VARIANT=$(TREE_VARIANT) TREE_STAGE=$(TREE_STAGE) TREE_ACTIVITY=$(TREE_ACTIVITY) CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/report_tree.tcl RUN_LOG_NAME_STEM=$(TREE_STAGE)_tree_$$corner run || exit 1; \
+	done

@@ -7,6 +7,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # The stage script sources the platform's parasitics after loading; the flow's own apply again.
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+detailed_placement
 # Setup repair with placement parasitics, so that the tree starts from a placement near timing.
 # Hold waits for the clock tree.
 estimate_parasitics -placement

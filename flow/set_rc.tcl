@@ -20,7 +20,12 @@ set fdps_layers {
   Metal4 6.31424E-04 1.66454E-04
   Metal5 6.84051E-04 8.57431E-05
 }
+# A session with one corner (the review and tree reports) sets only that one; the typical corner keeps the
+# platform's figures.
 foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {$corner ni $::env(CORNERS)} {
+    continue
+  }
   foreach {layer res cap} $fdps_layers {
     set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
   }
