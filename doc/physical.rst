@@ -309,7 +309,9 @@ budget because they come from the same test controller.
 
 The flow times with the function constraints but releases ``test_mode`` and
 ``scan_en``. Shift paths are then timed at the functional period, and hold
-repair covers the chains.
+repair covers the chains. The flow also gives ``scan_en`` the scan ports'
+budget of 0 to 3.6 ns, so that its tree to the scan-enable pins is repaired
+for setup at the functional period and for hold, as capture mode times it.
 
 Scan
 ----
@@ -413,7 +415,7 @@ database under ``build/flow/results/ihp-sg13g2/fdps/base``.
      - ``2_floorplan.odb``
    * - ``place``
      - Global placement, chain stitching, spare cells, port buffers, repair
-       of slew and fanout, detailed placement, setup repair
+       of slew and fanout, ``scan_en`` tree, detailed placement, setup repair
      - ``3_place.odb``
    * - ``place-report``
      - Timing at both corners, electrical limits and a global route for
@@ -424,8 +426,8 @@ database under ``build/flow/results/ihp-sg13g2/fdps/base``.
      - reports only
    * - ``cts``
      - Clock tree against Metal4 and Metal5 wires, delay buffers taken off
-       the macro branches, reset tree of ``sg13g2_buf_8``, SDC read again,
-       setup and hold repair
+       the macro branches, branches balanced, SDC read again, reset tree of
+       ``sg13g2_buf_8``, setup and hold repair
      - ``4_cts.odb``
    * - ``grt``
      - Global route with the clock on Metal4 and Metal5, repairs with routing
@@ -460,6 +462,37 @@ routed nets of more than 100 fF, mostly into the channel registers, came out
 (medians), up to 2.2 times on the worst path. Run 11, with these estimates and
 timing-driven placement, routed with -0.573 ns and 3 setup misses where run 10
 had -1.971 ns and 185.
+
+Clock tree
+~~~~~~~~~~
+
+Up to release 1.1 the tree was the tree builder's stock one: every cell a
+``sg13g2_buf_16``, a buffer every 100 um and dummy loads for balance. Release
+1.1 carried 1,287 tree buffers and 474 dummy loads (66,088 um2), 16 levels
+deep, and the clock network drew 37.6 of the block's 109.9 mW. The tree now
+has ``sg13g2_buf_4`` leaves for clusters of up to eight sinks within 60 um,
+``sg13g2_buf_8`` segments every 200 um, a ``sg13g2_buf_16`` root and no
+dummy loads (``CTS_ARGS`` in ``flow/config.mk``).
+
+The tree builder balances each of its nets on its own. The registers clocked
+straight from ``clk_core`` and those behind the engine gate and the two set
+gates each get a tree, and the ungated one came out about 0.5 ns earlier than
+the set gates' trees at the slow corner. ``flow/balance_tree.tcl`` puts
+``sg13g2_buf_16`` buffers in series at the top of each early branch until its
+mean register arrival is within 50 ps of the latest branch's, and only then
+is the SDC read, so that the port budgets count from the balanced mean. The
+macros have their own nets below the set gates and are not balanced to the
+registers. They stay about 0.5 ns early, as the SRAM read paths (DR7) and the
+hold at the macro inputs (DR8) need.
+
+``scan_en`` drives 5,672 scan-enable pins. Left to ``repair_design``, which
+buffers it for fanout alone, it became a chain of 876 ``sg13g2_buf_1`` up to
+68 deep, 27.6 ns from the port to the last pin at the slow corner.
+``flow/scan_enable_tree.tcl`` takes those buffers out after placement and
+builds a balanced tree. The pins are split into groups of at most eight by
+recursive bisection, each group gets a ``sg13g2_buf_2`` at its centre, and
+the buffers are grouped in turn with ``sg13g2_buf_4`` and then
+``sg13g2_buf_8`` until the port drives two: 812 buffers in four levels.
 
 The clock is routed on Metal4 and Metal5, and the tree is built against their
 resistance. On Metal2 and Metal3 a leaf net of 300 um cost 0.5 ns at the fast

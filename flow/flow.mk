@@ -31,7 +31,7 @@ place-report: place
 
 # BACK END
 # Each stage starts from the database that the stage before it saved.
-.PHONY: cts grt route finish layout eco layout-image tree-image review-report size-report
+.PHONY: cts grt route finish layout eco layout-image tree-image review-report size-report tree-report diode-count
 
 cts:
 	$(ORFS) do-cts
@@ -168,13 +168,27 @@ views-check:
 	$(PYTHON) scripts/check_views_timing.py $(VIEWS_DIR) $(FINAL_RESULTS)/6_final.odb $(VIEWS_DIR)/checks
 
 # Clock tree and scan-enable tree of one stage (TREE_STAGE: 4_cts, 5_1_grt, 6_final) on the stage's own
-# estimate, one session a corner; TREE_ACTIVITY names a sign-off power run's activity.tcl for the power
-# estimate at the typical corner.
+# estimate, or on sign-off's extraction (TREE_SPEF_DIR, its parasitics folder), one session a corner;
+# TREE_ACTIVITY names a sign-off power run's activity.tcl for the power estimate at the typical corner.
 TREE_STAGE ?= 4_cts
 TREE_VARIANT ?= base
 TREE_ACTIVITY ?=
+TREE_SPEF_DIR ?=
 tree-report:
 	for corner in slow fast typ; do \
-	  $(ORFS) FLOW_VARIANT=$(TREE_VARIANT) TREE_STAGE=$(TREE_STAGE) TREE_ACTIVITY=$(TREE_ACTIVITY) CORNERS=$$corner \
+	  $(ORFS) FLOW_VARIANT=$(TREE_VARIANT) TREE_STAGE=$(TREE_STAGE) TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_SPEF_DIR=$(TREE_SPEF_DIR) CORNERS=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/report_tree.tcl RUN_LOG_NAME_STEM=$(TREE_STAGE)_tree_$$corner run || exit 1; \
 	done
+
+# Buffers that each ECO round's repair_design put on nets over the fanout limit only by their antenna diodes
+# (scripts/count_diode_buffers.tcl, checked against the round's own count in its log)
+DIODE_COUNT = $(FLOW_WORK)/reports/ihp-sg13g2/fdps/$(FINAL_VARIANT)/diode_buffers.txt
+diode-count:
+	mkdir -p $(dir $(DIODE_COUNT)) && rm -f $(DIODE_COUNT)
+	for round in "base eco1" "eco1 eco2" "eco2 eco"; do set -- $$round; \
+	  ECO_ROUND=$$2 ECO_INPUT_ODB=$(FLOW_WORK)/results/ihp-sg13g2/fdps/$$1/6_final.odb \
+	  ECO_OUTPUT_ODB=$(FLOW_WORK)/results/ihp-sg13g2/fdps/$$2/6_final.odb \
+	  ECO_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/fdps/$$2/6_0_eco.log \
+	  openroad -no_init -no_splash -exit scripts/count_diode_buffers.tcl >> $(DIODE_COUNT) || exit 1; \
+	done
+	grep '^ROUND' $(DIODE_COUNT)

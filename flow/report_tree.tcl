@@ -14,7 +14,11 @@ if {[llength $corner] != 1} {
 set block [ord::get_db_block]
 # Clock nets on Metal4 and Metal5, as the tree builder estimated them
 source $::env(FLOW_DIR)/clock_wires.tcl
-if {[string match 4_* $stage] || [string match 3_* $stage]} {
+if {[env_var_exists_and_non_empty TREE_SPEF_DIR]} {
+  set spef $::env(TREE_SPEF_DIR)/[dict get {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef} $corner]
+  read_spef $spef
+  set parasitics $spef
+} elseif {[string match 4_* $stage] || [string match 3_* $stage]} {
   estimate_parasitics -placement
   set parasitics placement
 } else {
@@ -41,6 +45,7 @@ proc output_iterm {inst} {
 set counts [dict create]
 set areas [dict create]
 set tree_cells 0
+set tree_insts {}
 set tree_area 0
 set dummies 0
 set dummy_area 0
@@ -67,14 +72,47 @@ foreach inst [$block getInsts] {
     continue
   }
   incr tree_cells
+  lappend tree_insts $inst
   set tree_area [expr {$tree_area + $area}]
   dict incr counts $name
   dict set areas $name [expr {([dict exists $areas $name] ? [dict get $areas $name] : 0) + $area}]
+}
+# Level of each tree cell: tree cells between it and the clock port, itself included
+proc fdps_tree_level {inst} {
+  set level 0
+  while {$inst ne "NULL"} {
+    incr level
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set net [$iterm getNet]
+      }
+    }
+    set inst "NULL"
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $level
 }
 if {$corner eq "slow"} {
   puts [format "Clock tree cells: %d, %.0f um2; dummy loads: %d, %.0f um2" $tree_cells $tree_area $dummies $dummy_area]
   foreach name [lsort [dict keys $counts]] {
     puts [format "  %-16s %6d %9.0f um2" $name [dict get $counts $name] [dict get $areas $name]]
+  }
+  set levels [dict create]
+  foreach inst $tree_insts {
+    dict lappend levels [fdps_tree_level $inst] [[$inst getMaster] getName]
+  }
+  puts "Tree cells by level from the clock port (clock gates count as a level):"
+  foreach level [lsort -integer [dict keys $levels]] {
+    set cells [dict get $levels $level]
+    set kinds [join [lmap name [lsort -unique $cells] {format "%s %d" [string map {sg13g2_ {}} $name] [llength [lsearch -all $cells $name]]}] ", "]
+    puts [format "  level %2d %6d  %s" $level [llength $cells] $kinds]
   }
 }
 
