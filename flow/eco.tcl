@@ -103,8 +103,11 @@ if {[fdps_buffer_slow_drivers slow] > 0} {
 if {[fdps_buffer_slow_clock_pins typ 0.150] > 0} {
   fdps_read_parasitics
 }
+# The nets that lose a diode differ from the extraction, so repair_design judges them on the placement
+# estimate; once the diodes are back they take the extraction again.
 source $::env(FLOW_DIR)/diodes.tcl
 fdps_detach_diodes
+fdps_read_parasitics
 repair_design_helper
 fdps_attach_diodes
 fdps_read_parasitics

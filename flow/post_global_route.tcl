@@ -5,6 +5,8 @@
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/diodes.tcl
 fdps_detach_diodes
+# Any edit leaves the estimator inconsistent (EST-0104 in repair_design), so the nets are estimated again.
+estimate_parasitics -global_routing
 repair_design_helper
 fdps_attach_diodes
 global_route -start_incremental
