@@ -1,7 +1,7 @@
 # ANTENNA DIODES AROUND REPAIR_DESIGN
 # The diode's pin is an input in the Liberty, so repair_design counts diodes toward the fanout limit of 8,
 # which the sign-off command does not, and splits such nets behind a buffer (0.730 ns on release 1.0's worst
-# path). The diodes are taken off their nets for repair_design and put back after it, each on the net that
+# path). In the timing ECO the diodes are taken off their nets for repair_design and put back after it, each on the net that
 # now reaches the input pin nearest to it on its old net, which is the pin that it was placed to protect.
 proc fdps_detach_diodes {} {
   set ::fdps_detached_diodes {}

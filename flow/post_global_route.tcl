@@ -3,12 +3,7 @@
 # that had met setup missed it by 0.59 ns behind a diode. One more round of both repairs clears them before
 # detailed routing.
 estimate_parasitics -global_routing
-source $::env(FLOW_DIR)/diodes.tcl
-fdps_detach_diodes
-# Any edit leaves the estimator inconsistent (EST-0104 in repair_design), so the nets are estimated again.
-estimate_parasitics -global_routing
 repair_design_helper
-fdps_attach_diodes
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
