@@ -1,7 +1,8 @@
 # Clock tree and scan-enable tree of one stage's database (TREE_STAGE, e.g. 4_cts or 5_1_grt), one corner a
 # session: the tree's cells by kind and by level, register and SRAM clock arrivals, scan_en's arrivals at its
 # scan-enable pins, worst setup and hold, and at the typical corner the clock pin slews and the flow's power
-# estimate. Parasitics are the stage's estimate (placement for 4_cts, global routes from 5_1_grt on). With
+# estimate. Parasitics are sign-off's extraction (TREE_SPEF_DIR) or the placement estimate, since a stage's
+# database keeps no global routes. With
 # TREE_ACTIVITY, the power estimate takes the activity of a sign-off power run (its activity.tcl, one entry a
 # pin); pins that the file does not name, new buffers among them, take the activity that propagates to them.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -18,12 +19,9 @@ if {[env_var_exists_and_non_empty TREE_SPEF_DIR]} {
   set spef $::env(TREE_SPEF_DIR)/[dict get {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef} $corner]
   read_spef $spef
   set parasitics $spef
-} elseif {[string match 4_* $stage] || [string match 3_* $stage]} {
+} else {
   estimate_parasitics -placement
   set parasitics placement
-} else {
-  estimate_parasitics -global_routing
-  set parasitics "global routes"
 }
 set_propagated_clock [all_clocks]
 puts "Tree report, $stage, $corner corner, parasitics from $parasitics"

@@ -240,3 +240,13 @@ without fill.
      - 0 (sign-off)
      - 782,603
      - ``23_last_round_hold.rst``
+   * - 24
+     - 78a1d5c, then f2e71ce
+     - make signoff from a clean checkout of the power respin, stopped twice after global routing on EST-0104 and resumed from its clock-tree database; global route passed (record gives how far it got)
+     - +0.26 (global route estimate)
+     - 0
+     - +0.05 (global route estimate)
+     - 0
+     - not yet
+     - 735,391 (global route)
+     - ``24_power_respin.rst``

@@ -1,0 +1,219 @@
+Run 24: power respin from the floorplan, release 1.2
+====================================================
+
+Release 1.2 takes back power that the first closure spent, with the same
+function, outline, pins, limits and workload. Release 1.1 read 109.9 mW on
+sign-off's workload, of which the clock network drew 37.6 mW. This run
+rebuilds the block from the floorplan with a new clock tree, a timed
+``scan_en`` tree, a hold margin of 0.05 ns and the antenna diodes kept out
+of ``repair_design``'s fanout count.
+
+Release 1.1's power and clock tree
+----------------------------------
+
+Sign-off's power check on release 1.1's layout (run 22, which equals run 20)
+split as below (``scripts/power_split.py``). Mode ``func``, typical corner,
+the whole run ``+test=workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Kind of cell
+     - Cells
+     - mW
+   * - clock
+     - 37.62
+     - clock tree buffers (all ``sg13g2_buf_16``)
+     - 1,284
+     - 35.29
+   * - sequential
+     - 39.47
+     - flops
+     - 5,672
+     - 39.47
+   * - combinational
+     - 15.79
+     - logic
+     - 29,900
+     - 11.71
+   * - macro
+     - 17.03
+     - SRAMs
+     - 8
+     - 17.03
+   * -
+     -
+     - repair and port buffers
+     - 5,589
+     - 3.73
+   * -
+     -
+     - clock dummy loads
+     - 474
+     - 2.24
+   * -
+     -
+     - hold buffers
+     - 889
+     - 0.43
+
+Internal power was 83.10 mW, switching 26.79 mW and leakage 0.01 mW. By
+unit, after the clock network, the engine drew 18.3 mW, each bank pair 6.3
+mW, the BIST 4.3 mW and the input buffer 3.7 mW. The eight SRAMs are the
+eight instances that draw most (2.10 to 2.16 mW each), and the next are the
+first buffers below the set gates (92 and 75 uW).
+
+The tree was the tree builder's stock one, a ``sg13g2_buf_16`` for every
+buffer, one every 100 um and dummy loads for balance (``make tree-report``
+on release 1.1's final layout with sign-off's extraction and activity):
+
+.. code-block:: text
+
+   Clock tree cells: 1287, 58357 um2; dummy loads: 474, 7755 um2
+     level 13    451  buf_16 451
+     level 15    196  buf_16 195, buf_8 1
+     level 16    328  buf_16 328
+   registers            5750   5672    1.919    2.242    2.757    0.838   (slow)
+   SRAM clock pins        32     32    1.792    1.928    2.180    0.388   (slow)
+   registers            5750   5672    0.842    0.994    1.280    0.437   (fast)
+   earliest register u_engine.u_radix3.q7_re[5]$_DFF_P_/CLK at 1.919 ns, 12 cells from the port
+   latest   register g_bank[1].u_bank_pair.g_set[0].a_dout_q[25]$_DFF_P_/CLK at 2.757 ns, 15 cells from the port
+   worst clock pin slew 108.2 ps (typical)
+
+Sixteen levels of ``sg13g2_buf_16`` fed leaves of about six sinks each. The
+tree builder makes a tree for each of its clock nets: the 2,025 registers
+clocked straight from ``clk_core``, the 2,719 behind the engine gate, and
+the 928 behind each of the two set gates. It balanced each net on its own,
+so the spread of 0.838 ns was mostly between those trees. The flow's power
+estimate with sign-off's activity and extraction read 110.0 mW, close
+enough to sign-off's 109.9 mW that trials were compared on it.
+
+Trials at the clock-tree stage
+------------------------------
+
+Each trial ran the tree stage on release 1.1's placement (run 22's
+``3_place.odb``) with the new ``scan_en`` tree and the flow's constraints
+timing it, and was read by ``make tree-report`` on placement parasitics.
+Clock and total are the flow's power estimate with sign-off's workload
+activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Tree cells, um2
+     - Spread slow, fast (ns)
+     - Hold cells
+     - Clock pin slew (ps)
+     - Clock, total (mW)
+   * - release 1.1
+     - stock: ``buf_16`` every 100 um, dummy loads
+     - 1,286 + 474 dummies, 66,088
+     - 0.813, 0.434
+     - 465
+     - 282
+     - 36.9, 108.0
+   * - c3
+     - stock without dummy loads
+     - 1,283, 58,197
+     - 0.778, 0.424
+     - 330
+     - 238
+     - 33.6, 104.0
+   * - c1
+     - ``buf_4`` leaves (8 sinks, 60 um), ``buf_8`` every 200 um, ``buf_16`` root
+     - 1,141, 22,459
+     - 0.821, 0.380
+     - 521
+     - 121
+     - 15.8, 86.4
+   * - c2
+     - as c1, ``buf_8`` and ``buf_16`` every 250 um
+     - 1,087, 23,798
+     - 0.905, 0.429
+     - 699
+     - 125
+     - 16.3, 87.0
+   * - c4
+     - as c1, ``buf_2`` leaves within 50 um
+     - 1,198, 18,474
+     - 0.937, 0.444
+     - 450
+     - 193
+     - 14.1, 84.4
+   * - c6
+     - as c1, 80 um clusters, every 300 um
+     - 1,034, 19,022
+     - 0.840, 0.388
+     - 688
+     - 123
+     - 14.3, 85.0
+   * - c7
+     - c1 with the branches balanced, hold margin 0.05 ns
+     - 1,150, 22,867
+     - 0.406, 0.208
+     - 449
+     - 121
+     - 16.0, 86.5
+
+The leaf and segment cells carry the saving. ``buf_2`` leaves saved
+another 1.7 mW but left clock pins near 190 ps at the typical corner,
+against the sign-off bar of 150 ps. ``-balance_levels`` changed nothing
+(trial c5 equalled c1). In c1 the registers straight from ``clk_core``
+arrived at 1.700 ns on average, those behind the engine gate at 1.848 ns and
+those behind the set gates at 2.208 and 2.181 ns, which is where the spread
+came from. ``flow/balance_tree.tcl`` put five ``sg13g2_buf_16`` at the top
+of the ungated tree and four at the top of the engine's (c7), and the
+spread fell to 0.406 ns. The SRAMs, on their own nets below the set gates,
+stayed at 1.668 ns, 0.56 ns before the register mean.
+
+The run
+-------
+
+``make signoff NUM_CORES=8`` from a fresh clone of commit 78a1d5c with an
+empty build folder. It stopped twice in the repair after global routing, on
+EST-0104 (inconsistent parasitics state) right after the antenna diodes
+were taken off their nets for ``repair_design``: at 78a1d5c, and again at
+841a6b1, which estimated the nets again after taking the diodes off. Commit
+f2e71ce leaves the diodes on their nets there, as release 1.1 did, and keeps
+the change in the timing ECO, where a trial on run 22's base layout ran the
+first round through ``repair_design`` without the error (331 diodes off, 32
+buffers, no fanout violation, all 331 put back on their nets). The run went on
+at f2e71ce with ``make grt route finish``, ``make eco`` and the rest of
+``make signoff``'s recipe, from its own clock-tree database. Synthesis,
+floorplan, placement and the clock tree are unchanged by the two fixes, and
+the clone of CI at 964b2bd built the same placement (md5 of ``3_place.odb``
+e26e3c95 in both).
+
+At the clock-tree stage (``make tree-report``, placement parasitics,
+sign-off's workload activity of release 1.1):
+
+.. code-block:: text
+
+   Clock tree cells: 1168, 23128 um2; dummy loads: 0, 0 um2
+     sg13g2_buf_16       149      6759 um2
+     sg13g2_buf_4        845     12265 um2
+     sg13g2_buf_8        174      4104 um2
+   Mean register arrival by branch: root 2.198, g_set_gate[0] 2.201, g_set_gate[1] 2.217, u_engine_gate 2.245
+   registers            5752   5672    1.971    2.225    2.387    0.416   (slow)
+   SRAM clock pins        32     32    1.664    1.675    1.686    0.022   (slow)
+   registers            5752   5672    0.891    1.008    1.107    0.216   (fast)
+   scan_en at 5672 scan-enable pins, late arrival after the port 1.488 to 1.931 ns   (slow)
+   worst clock pin slew 66.9 ps (typical)
+   Clock 16.1 mW, total 86.6 mW
+
+At global route the router left no overflow on any layer (Metal2 45.7%,
+Metal3 34.7%, Metal4 26.0%, Metal5 16.6% of their tracks), setup read +0.26
+ns and hold +0.05 ns on the router's estimate after the stage's repairs, and
+the hold repair with the margin of 0.05 ns found 500 endpoints and took 35
+minutes (release 1.1: 314 endpoints, 21 minutes at 0.03 ns). The layout then
+held 910 hold cells (14,858 um2) and the flow's power estimate read 87.0 mW.
+
+Detailed routing started at 03:02. The rest of the run, the ECO rounds and
+sign-off, had not ended when this record was written; the sections below
+are added once it has.
+
+

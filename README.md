@@ -53,6 +53,20 @@ views within the sign-off command's tolerance. Release 1.1 stays 6830abd.
 Release 1.0 was commit e4f2ed2, signed off from run 19 at 7f42844 (`SIGNOFF
 PASS fdps: 29 passed`, and 31 passed under `--release`).
 
+The head is a power respin toward release 1.2, not yet a release. Commits
+78a1d5c to f2e71ce build the clock tree from `sg13g2_buf_4` leaves,
+`sg13g2_buf_8` segments and a `sg13g2_buf_16` root with no dummy loads and
+balance its branches, rebuild `scan_en` as a timed tree, repair hold to 0.05
+ns, keep the antenna diodes out of the ECO's fanout count, and bound area,
+setup and hold as sign-off goals. Run 24 (runs/24_power_respin.rst) builds
+it from the floorplan; at the clock-tree stage the tree has 1,168 cells and
+23,128 um2 (release 1.1: 1,761 and 66,088 um2), the register spread is
+0.416 ns at the slow corner (0.838), and the flow's power estimate on
+sign-off's workload activity is 86.6 mW (release 1.1's layout reads 110.0 mW
+so, and 109.9 mW at sign-off). `signoff/pending` holds `fdps:rebuilt` until
+the respin's views are committed. Its sign-off figures are in its record
+once it has ended.
+
 Open at release 1.1:
 
 * Hold is +0.006 ns at the fast corner, against release 1.0's +0.036 ns
@@ -71,8 +85,10 @@ Open at release 1.1:
   extraction, takes only buffers, inverters and scan flops. Every other
   output is at most 75.0%, and every output at most 78.1% of its slew limit.
 * The ECO's `repair_design` counts antenna diodes toward the fanout limit,
-  which sign-off does not, and then splits such nets behind a `buf_1`. It
-  cost release 1.0 0.730 ns on its worst path and is not changed.
+  which sign-off does not, and then splits such nets behind a `buf_1`
+  (release 1.1: 4 buffers in the first round, 1 in the second, `make
+  diode-count`). It cost release 1.0 0.730 ns on its worst path. The head's
+  ECO takes the diodes off their nets for `repair_design`.
 * The sign-off mutants check still keeps two engine mutants (the reset term
   of `engine_active` removed, `tail_count[3]` stuck at 1). The sign-off
   bench may read only ports and the mutants check strips assertions, so the
@@ -80,7 +96,7 @@ Open at release 1.1:
   specification's rule and catches both (`make gate-check-mutants`).
 * The sign-off run leaves out the kit's extra DRC rules, as a release of
   over 10,000 cells does; runs 10 and 12 ran them and passed.
-* `signoff/pending` is empty.
+* `signoff/pending` was empty at release 1.1.
 
 The table gives the figures of run 20 (commit 1c1027c) unless a row names
 another run. The layout picture is run 20's final layout (`make
