@@ -212,8 +212,17 @@ the hold repair with the margin of 0.05 ns found 500 endpoints and took 35
 minutes (release 1.1: 314 endpoints, 21 minutes at 0.03 ns). The layout then
 held 910 hold cells (14,858 um2) and the flow's power estimate read 87.0 mW.
 
-Detailed routing started at 03:02. The rest of the run, the ECO rounds and
-sign-off, had not ended when this record was written; the sections below
-are added once it has.
+Detailed routing took 42 minutes and ended with no violation. The timing ECO
+then read the base layout on sign-off's extraction with setup at -0.51 ns
+(TNS -1.00 ns) and hold at -0.04 ns: 34 drivers of long nets in the bank
+area, logic gates of drive 1 up to 2.75 ns of slew against the limit of 2.51
+ns, and SRAM inputs near their slew limit. Release 1.1's base layout had read
++0.39 and -0.09 ns there. The first round buffered those 34 drivers, put 17
+buffers in with ``repair_design`` (308 diodes off their nets and all back on
+their own) and 74 hold buffers, and changed 948 cells. On sign-off's
+extraction of its layout setup read +0.45 ns and hold +0.02 ns, and the
+second round started from there (2 slow drivers, 8 buffers from
+``repair_design`` with 368 diodes off, 10 hold buffers).
 
-
+The rest of the run, the last ECO rounds and sign-off, had not ended when
+this record was written; the sections below are added once it has.

@@ -242,11 +242,11 @@ without fill.
      - ``23_last_round_hold.rst``
    * - 24
      - 78a1d5c, then f2e71ce
-     - make signoff from a clean checkout of the power respin, stopped twice after global routing on EST-0104 and resumed from its clock-tree database; global route passed (record gives how far it got)
-     - +0.26 (global route estimate)
+     - make signoff from a clean checkout of the power respin, stopped twice after global routing on EST-0104 and resumed from its clock-tree database; detailed route clean, first ECO round done (record gives how far it got)
+     - +0.45 (sign-off extraction of the first ECO round)
      - 0
-     - +0.05 (global route estimate)
+     - +0.02 (same)
      - 0
-     - not yet
+     - 0 (router)
      - 735,391 (global route)
      - ``24_power_respin.rst``

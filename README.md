@@ -64,8 +64,10 @@ it from the floorplan; at the clock-tree stage the tree has 1,168 cells and
 0.416 ns at the slow corner (0.838), and the flow's power estimate on
 sign-off's workload activity is 86.6 mW (release 1.1's layout reads 110.0 mW
 so, and 109.9 mW at sign-off). `signoff/pending` holds `fdps:rebuilt` until
-the respin's views are committed. Its sign-off figures are in its record
-once it has ended.
+the respin's views are committed. Global routing left no overflow, detailed routing
+no violation, and the first ECO round took setup on sign-off's extraction
+from -0.51 to +0.45 ns. Its sign-off figures are added to its record once it
+has ended.
 
 Open at release 1.1:
 
