@@ -5,12 +5,14 @@ Before design work the plan was checked in independent readings of the
 requirements and the plan alone. Each reading worked concrete cases through
 the plan and kept only faults that it could show. A second
 reading of the plan added three more cases (R1 to R3), a reading of the
-routed layout seven more (C1 to C7), and a reading of release 1.0 seven more
-(P1 to P7). The table keeps every
+routed layout seven more (C1 to C7), a reading of release 1.0 seven more
+(P1 to P7), and a reading of release 1.1 for its power respin seven more (Q1
+to Q7). The table keeps every
 fault that held, its fix, the test or run that covers it, and its result.
 Rows DR1 to C7 give it at release 1.0 (run 19, a ``make signoff`` from a
-clean checkout of commit 7f42844 that ended in SIGNOFF PASS), and rows P1 to
-P7 at release 1.1 (run 20 at 1c1027c), unless another run is named. Run 20
+clean checkout of commit 7f42844 that ended in SIGNOFF PASS), rows P1 to P7
+at release 1.1 (run 20 at 1c1027c), and rows Q1 to Q7 at release 1.2 (run
+24), unless another run is named. Run 20
 ran the same checks on the respin, and every one of them passed again.
 The hold margins of C7 and DR8 are thinner there, +0.006 ns at the fast
 corner (README and run 20's record).
@@ -312,6 +314,100 @@ corner (README and run 20's record).
        review was.
      - Reading of the README and this document.
      - Done at release 1.1.
+   * - Q1
+     - The clock tree was the stock one: 1,287 ``sg13g2_buf_16`` every 100
+       um, 16 levels deep, and 474 dummy loads (66,088 um2, nearly a tenth
+       of the cell area), with the register arrivals spread over 0.838 ns at
+       the slow corner.
+     - high
+     - ``sg13g2_buf_4`` leaves for up to eight sinks within 60 um,
+       ``sg13g2_buf_8`` segments every 200 um on Metal4 and Metal5, a
+       ``sg13g2_buf_16`` root, no dummy loads, and the branches behind the
+       three gates balanced to the latest one by buffers at their tops. The
+       macros stay clocked early.
+     - ``make tree-report`` at the clock-tree stage, at global route and on
+       the final layout with sign-off's extraction; ``make review-report``
+       for DR7 and DR8; sign-off ``clocks``.
+     - Open until run 24's sign-off. At its clock-tree stage: 1,168 tree
+       cells and 23,128 um2 (release 1.1: 1,761 with the dummy loads, 66,088
+       um2), register spread 0.416 ns slow and 0.216 ns fast (0.838 and
+       0.437), the SRAMs 0.55 ns before the register mean at the slow
+       corner, clock pins at most 66.9 ps at the typical corner on
+       placement estimates (runs/24_power_respin.rst).
+   * - Q2
+     - Power was not broken down anywhere in the records.
+     - high
+     - ``scripts/power_split.py`` splits a sign-off run's power by group,
+       kind of cell and unit. Release 1.1's 109.9 mW: clock tree buffers
+       35.3, flops 39.5, SRAMs 17.0, logic 11.7, dummy loads 2.2 mW. The
+       clock network came first, and no clock gate was added.
+     - Sign-off ``power`` on the routed layout, mode ``func``, typical
+       corner, the whole workload run. Target: at most 98.9 mW.
+     - Release 1.1 split as in the fix column. Run 24's flow estimate on
+       the workload activity: 86.6 mW at the clock-tree stage and 87.0 mW at
+       global route (release 1.1's layout reads 110.0 mW so). Sign-off's
+       figure is open until run 24's sign-off.
+   * - Q3
+     - Hold was thin: +0.006 ns at the fast corner in release 1.1, against
+       +0.036 ns in release 1.0.
+     - high
+     - The flow and the ECO repair hold to a margin of 0.05 ns (was 0.03),
+       and ``scan_en`` is timed in the flow, so that capture's paths to the
+       scan-enable pins get hold repair too.
+     - Sign-off ``slack`` and the goal ``hold_slack_ns`` at least +0.036 ns.
+     - Open until run 24's sign-off. The ECO's own hold checks on
+       sign-off's extraction read +0.051, +0.053 and +0.053 ns after its
+       three rounds, and the extraction of the second round's layout +0.05
+       ns.
+   * - Q4
+     - ``scan_en`` was a fanout chain of 876 ``sg13g2_buf_1`` up to 68 deep,
+       27.59 ns from the port to its last scan-enable pin at the slow corner,
+       with hold +0.012 ns in capture.
+     - medium
+     - ``flow/scan_enable_tree.tcl`` rebuilds it after placement as a
+       balanced tree of four levels, and the flow times it with the test
+       controller's budget.
+     - ``make tree-report``, ``make review-report`` and sign-off ``slack``
+       in capture. Target: latest arrival at most 5 ns, hold at least +0.036
+       ns.
+     - Open until run 24's sign-off. At the clock-tree stage the latest
+       scan-enable pin is 1.93 ns after the port at the slow corner
+       (release 1.1: 27.59 ns).
+   * - Q5
+     - The ECO's ``repair_design`` counted antenna diodes toward the fanout
+       limit and split such nets behind a buffer (release 1.1: 4 buffers in
+       the first round, 1 in the second, each with one more behind it in
+       the first round).
+     - medium
+     - Diodes are taken off their nets for ``repair_design``, in the ECO and
+       after global routing, and put back after it on the net that reaches
+       the pin that they protect (``flow/diodes.tcl``).
+     - ``make diode-count``, checked against each round's log.
+     - Release 1.1: 4 buffers owed to diodes in the first round and 1 in
+       the second, each with one more behind it in the first. Run 24's
+       rounds took 308, 368 and none of the diodes off their nets and put
+       all back; its count is open until ``make diode-count`` on its
+       layouts.
+   * - Q6
+     - Power could be bought with area or margin.
+     - high
+     - Goals in the sign-off configuration: cell area at most 782,489 um2,
+       setup at least +0.20 ns, hold at least +0.036 ns. The 80% rule and
+       the spare cells' rule stay.
+     - Sign-off ``goals``, ``make review-report``, ``make spare-check``.
+     - Open until run 24's sign-off. The ECO read setup at +0.45 and
+       +0.46 ns on sign-off's extraction of its first two rounds.
+   * - Q7
+     - The README's status ran to several paragraphs, and the layout picture
+       showed only grey cells.
+     - medium
+     - One short paragraph a release in the README, the table from the
+       release run, a short list of open items, and a second picture of the
+       clock tree and the spare clusters (``make tree-image``).
+     - Reading of the README; ``runs/clock_tree.png``.
+     - Open: the README is rewritten at the release, and the picture of
+       the clock tree and spare clusters is committed for release 1.1
+       (``runs/clock_tree_release_1_1.png``).
 
 The suspicions that did not hold up were bank conflicts, the digit order of
 the transforms, packets that straddle a swap, deadlock between loader, engine
