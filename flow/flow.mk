@@ -176,7 +176,7 @@ TREE_ACTIVITY ?=
 TREE_SPEF_DIR ?=
 tree-report:
 	for corner in slow fast typ; do \
-	  $(ORFS) FLOW_VARIANT=$(TREE_VARIANT) TREE_STAGE=$(TREE_STAGE) TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_SPEF_DIR=$(TREE_SPEF_DIR) CORNERS=$$corner \
+	  $(ORFS) FLOW_VARIANT=$(TREE_VARIANT) TREE_STAGE=$(TREE_STAGE) TREE_ACTIVITY=$(abspath $(TREE_ACTIVITY)) TREE_SPEF_DIR=$(abspath $(TREE_SPEF_DIR)) CORNERS=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/report_tree.tcl RUN_LOG_NAME_STEM=$(TREE_STAGE)_tree_$$corner run || exit 1; \
 	done
 

@@ -224,5 +224,75 @@ extraction of its layout setup read +0.45 ns and hold +0.02 ns, and the
 second round started from there (2 slow drivers, 8 buffers from
 ``repair_design`` with 368 diodes off, 10 hold buffers).
 
-The rest of the run, the last ECO rounds and sign-off, had not ended when
-this record was written; the sections below are added once it has.
+The second round read the same sign-off extraction figures on its own
+layout (setup +0.46 ns, hold +0.05 ns), and the third swapped 11 drivers and
+added no hold buffer (24 cells, 57 nets routed again). Every round's own last
+hold check read no endpoint under the margin (worst +0.0507, +0.0525 and
++0.0530 ns).
+
+The final layout on sign-off's extraction
+-----------------------------------------
+
+``make tree-report`` on the ECO's final layout with the extraction that
+``make views`` had sign-off make of it (the same layout and rules as the
+sign-off run's), and release 1.1's workload activity for the estimate:
+
+.. code-block:: text
+
+   Clock tree cells: 1168, 23128 um2; dummy loads: 0, 0 um2
+   registers            5752   5672    2.094    2.323    2.821    0.727   (slow)
+   SRAM clock pins        32     32    1.934    2.070    2.340    0.406   (slow)
+   registers            5752   5672    0.888    0.990    1.235    0.348   (fast)
+   SRAM clock pins        32     32    0.795    0.899    1.083    0.287   (fast)
+   latest   register g_bank[0].u_bank_pair.g_set[1].b_din_q[23]$_SDFF_PP0_/CLK at 2.821 ns, 12 cells from the port
+   scan_en at 5672 scan-enable pins, late arrival after the port 1.464 to 1.905 ns   (slow)
+   worst setup 0.457 ns, worst hold 0.053 ns (fast)
+   hold cells: 994, 16215 um2
+   worst clock pin slew 85.5 ps (typical)
+   Clock 16.9 mW, total 88.8 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 22)
+     - Run 24
+   * - Clock tree cells, area
+     - 1,287 and 474 dummy loads, 66,088 um2
+     - 1,168, no dummy loads, 23,128 um2
+   * - Tree levels from the port
+     - 16
+     - 15
+   * - Register arrival, slow: min, mean, max, spread
+     - 1.919, 2.242, 2.757, 0.838 ns
+     - 2.094, 2.323, 2.821, 0.727 ns
+   * - Register arrival, fast: spread
+     - 0.437 ns
+     - 0.348 ns
+   * - SRAM mean before the register mean, slow
+     - 0.31 ns
+     - 0.25 ns
+   * - Clock pin slew, typical
+     - 108.2 ps
+     - 85.5 ps
+   * - ``scan_en``, latest pin after the port, slow
+     - 27.59 ns
+     - 1.91 ns
+   * - Hold cells
+     - 889, 14,517 um2
+     - 994, 16,215 um2
+   * - Flow's power estimate, workload activity
+     - 110.0 mW, clock 37.6 mW
+     - 88.8 mW, clock 16.9 mW
+
+The spread target of 0.5 ns is missed at the slow corner. The branches were
+balanced on placement estimates, where the spread was 0.416 ns, and the
+routed clock nets of the bank-pair registers in the channels between the
+macros came out slower than estimated: the latest register is a ``b_din``
+register of bank pair 0, set 1, at 2.821 ns, 0.50 ns after the mean. The
+SRAMs are clocked 0.25 ns before the register mean at the slow corner,
+less than release 1.1's 0.31 ns, for the same reason. The spare-cell step
+made 80 clusters of release 1.1's twelve cells and four ties where release
+1.1 had 78, because it places clusters until every cell is covered.
+
+The sign-off run had not ended when this was written.

@@ -10,6 +10,8 @@ two sets of four banks, which swap roles every block.
 
 ![Cells and macros of the final layout, run 20](runs/layout.png)
 
+![Clock tree buffers and spare clusters of run 24's final layout, the respin toward release 1.2](runs/clock_tree.png)
+
 ## Status: release 1.1
 
 Release 1.1 is a base-layer respin of release 1.0 with spare cells for
