@@ -383,11 +383,13 @@ corner (README and run 20's record).
        after global routing, and put back after it on the net that reaches
        the pin that they protect (``flow/diodes.tcl``).
      - ``make diode-count``, checked against each round's log.
-     - Release 1.1: 4 buffers owed to diodes in the first round and 1 in
-       the second, each with one more behind it in the first. Run 24's
-       rounds took 308, 368 and none of the diodes off their nets and put
-       all back; its count is open until ``make diode-count`` on its
-       layouts.
+     - Met in run 24. Release 1.1: 4 buffers owed to diodes in the first
+       round and 1 in the second, each with one more behind it in the
+       first. Run 24: none in any round (17, 8 and 0 buffers from
+       ``repair_design``, each round's log agreeing), while 3 nets of each
+       round's input were over the limit only by their diodes and were left
+       as they were. The repair after global routing still counts diodes,
+       because taking them off there stopped ``repair_design`` on EST-0104.
    * - Q6
      - Power could be bought with area or margin.
      - high

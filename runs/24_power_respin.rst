@@ -295,4 +295,16 @@ less than release 1.1's 0.31 ns, for the same reason. The spare-cell step
 made 80 clusters of release 1.1's twelve cells and four ties where release
 1.1 had 78, because it places clusters until every cell is covered.
 
+``make diode-count`` on the ECO's layouts, each round checked against the
+count in its log:
+
+.. code-block:: text
+
+   ROUND eco1: new buffers 17, on nets with diodes 0 (owed to diodes 0, over the limit anyway 0), nets over the limit only by diodes 3, buffers behind owed ones 0
+   ROUND eco2: new buffers 8, on nets with diodes 0 (owed to diodes 0, over the limit anyway 0), nets over the limit only by diodes 3, buffers behind owed ones 0
+   ROUND eco: new buffers 0, on nets with diodes 0 (owed to diodes 0, over the limit anyway 0), nets over the limit only by diodes 3, buffers behind owed ones 0
+
+Release 1.1's rounds (run 22) gave 4 and 1 buffers owed to diodes, with 4
+more behind them in the first round.
+
 The sign-off run had not ended when this was written.
