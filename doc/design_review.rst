@@ -328,12 +328,15 @@ corner (README and run 20's record).
      - ``make tree-report`` at the clock-tree stage, at global route and on
        the final layout with sign-off's extraction; ``make review-report``
        for DR7 and DR8; sign-off ``clocks``.
-     - Open until run 24's sign-off. At its clock-tree stage: 1,168 tree
-       cells and 23,128 um2 (release 1.1: 1,761 with the dummy loads, 66,088
-       um2), register spread 0.416 ns slow and 0.216 ns fast (0.838 and
-       0.437), the SRAMs 0.55 ns before the register mean at the slow
-       corner, clock pins at most 66.9 ps at the typical corner on
-       placement estimates (runs/24_power_respin.rst).
+     - Partly met in run 24. 1,168 tree cells, 23,128 um2, no dummy loads
+       (release 1.1: 1,761 with the dummy loads, 66,088 um2). Register
+       spread on sign-off's extraction 0.727 ns slow and 0.348 ns fast
+       (0.838 and 0.437), which misses the aim of 0.5 ns because the
+       balance is made on placement estimates (0.416 ns there) and the
+       channel registers' routed clock nets come out slower. The SRAMs are
+       0.25 ns before the register mean at the slow corner (0.31 ns), DR7
+       +1.003 and +1.993 ns, DR8 +0.053 ns fast, clock pins at most 72.2 ps
+       at the typical corner (108.2 ps), port skew 0.19 ns.
    * - Q2
      - Power was not broken down anywhere in the records.
      - high
@@ -343,10 +346,9 @@ corner (README and run 20's record).
        clock network came first, and no clock gate was added.
      - Sign-off ``power`` on the routed layout, mode ``func``, typical
        corner, the whole workload run. Target: at most 98.9 mW.
-     - Release 1.1 split as in the fix column. Run 24's flow estimate on
-       the workload activity: 86.6 mW at the clock-tree stage and 87.0 mW at
-       global route (release 1.1's layout reads 110.0 mW so). Sign-off's
-       figure is open until run 24's sign-off.
+     - Met in run 24: 89.0 mW (release 1.1: 109.9 mW), clock network 16.9
+       mW (37.6), flops 39.3, SRAMs 17.0, logic 11.8 mW. The clock network
+       came first and sufficed, so no clock gate was proposed.
    * - Q3
      - Hold was thin: +0.006 ns at the fast corner in release 1.1, against
        +0.036 ns in release 1.0.
@@ -355,10 +357,9 @@ corner (README and run 20's record).
        and ``scan_en`` is timed in the flow, so that capture's paths to the
        scan-enable pins get hold repair too.
      - Sign-off ``slack`` and the goal ``hold_slack_ns`` at least +0.036 ns.
-     - Open until run 24's sign-off. The ECO's own hold checks on
-       sign-off's extraction read +0.051, +0.053 and +0.053 ns after its
-       three rounds, and the extraction of the second round's layout +0.05
-       ns.
+     - Met in run 24 with a margin of 0.05 ns: hold +0.053 ns at the fast
+       corner in every mode (release 1.1: +0.006 ns). The layout holds 994
+       hold cells (16,215 um2, 0.46 mW), against 889 (14,517 um2, 0.43 mW).
    * - Q4
      - ``scan_en`` was a fanout chain of 876 ``sg13g2_buf_1`` up to 68 deep,
        27.59 ns from the port to its last scan-enable pin at the slow corner,
@@ -370,18 +371,19 @@ corner (README and run 20's record).
      - ``make tree-report``, ``make review-report`` and sign-off ``slack``
        in capture. Target: latest arrival at most 5 ns, hold at least +0.036
        ns.
-     - Open until run 24's sign-off. At the clock-tree stage the latest
-       scan-enable pin is 1.93 ns after the port at the slow corner
-       (release 1.1: 27.59 ns).
+     - Met in run 24: 812 buffers in four levels, latest scan-enable pin
+       1.898 ns after the port at the slow corner (27.59 ns), earliest 0.455
+       ns at the fast one, hold at the scan-enable pins +0.354 ns in
+       capture; the integration notes give the new arrival.
    * - Q5
      - The ECO's ``repair_design`` counted antenna diodes toward the fanout
        limit and split such nets behind a buffer (release 1.1: 4 buffers in
        the first round, 1 in the second, each with one more behind it in
        the first round).
      - medium
-     - Diodes are taken off their nets for ``repair_design``, in the ECO and
-       after global routing, and put back after it on the net that reaches
-       the pin that they protect (``flow/diodes.tcl``).
+     - In the ECO, diodes are taken off their nets for ``repair_design``
+       and put back after it on the net that reaches the pin that they
+       protect (``flow/diodes.tcl``).
      - ``make diode-count``, checked against each round's log.
      - Met in run 24. Release 1.1: 4 buffers owed to diodes in the first
        round and 1 in the second, each with one more behind it in the
@@ -397,8 +399,12 @@ corner (README and run 20's record).
        setup at least +0.20 ns, hold at least +0.036 ns. The 80% rule and
        the spare cells' rule stay.
      - Sign-off ``goals``, ``make review-report``, ``make spare-check``.
-     - Open until run 24's sign-off. The ECO read setup at +0.45 and
-       +0.46 ns on sign-off's extraction of its first two rounds.
+     - Met in run 24: cell area 743,060 um2, setup +0.508 ns, hold +0.053
+       ns, and sign-off's goals pass. Capacitance at most 60.5% and
+       slew at most 77.9% of the limits at the slow corner. Spares: 80
+       clusters of release 1.1's twelve cells and four ties (78 in release
+       1.1), every cell within 131.6 um of a complete cluster, 2.11% of the
+       area.
    * - Q7
      - The README's status ran to several paragraphs, and the layout picture
        showed only grey cells.
@@ -407,9 +413,10 @@ corner (README and run 20's record).
        release run, a short list of open items, and a second picture of the
        clock tree and the spare clusters (``make tree-image``).
      - Reading of the README; ``runs/clock_tree.png``.
-     - Open: the README is rewritten at the release, and the picture of
-       the clock tree and spare clusters is committed for release 1.1
-       (``runs/clock_tree_release_1_1.png``).
+     - Done at release 1.2: the README's status is one paragraph, the table
+       gives both releases, and ``runs/clock_tree.png`` shows run 24's
+       tree and spare clusters (release 1.1's beside it in
+       ``runs/clock_tree_release_1_1.png``).
 
 The suspicions that did not hold up were bank conflicts, the digit order of
 the transforms, packets that straddle a swap, deadlock between loader, engine

@@ -504,12 +504,25 @@ The timing ECO closes what remains after detailed routing. Each round reads
 the sign-off command's extraction of the layout before it (``signoff run
 --only parasitics``), gives the nets that it makes placement estimates,
 repairs slew, capacitance and fanout with margins of 30%, then setup with a
-margin of 0.05 ns and hold with 0.03 ns, at the slow, typical and fast
+margin of 0.05 ns and hold with 0.05 ns (0.03 ns up to release 1.1), at the slow, typical and fast
 corners, legalises, routes the nets whose pins changed and repairs
 antennas. The second round repairs on the extraction of the first, since the
 first round's new nets were only estimated. The margins stand in for the
 estimate that a touched net falls back to, and the typical corner is there
 because the SRAM output pins' capacitance limit binds at it (runs 12 and 13).
+
+The antenna diode's pin is an input in the Liberty, so ``repair_design``
+counted diodes toward the fanout limit of 8, which sign-off does not, and
+split such nets behind a buffer: release 1.1's rounds put 4 and 1 buffers on
+nets that only their diodes took over the limit (``make diode-count``). Each
+round now takes the diodes off their nets for ``repair_design`` and puts each
+back on the net that reaches the input pin nearest it on its old net
+(``flow/diodes.tcl``). Those nets are judged on the placement estimate
+during ``repair_design``, since their pins then differ from the extraction.
+Run 24's rounds put no buffer on such a net. The repair after global routing
+still counts the diodes: taking them off there stopped ``repair_design`` on
+EST-0104 (inconsistent parasitics state), even with the nets estimated
+again.
 The flow's constraints (``flow/fdps_flow.sdc``) add capture mode's removal
 check at the reset synchroniser to the function constraints, so the flow and
 the ECO repair it too.

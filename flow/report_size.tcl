@@ -66,7 +66,8 @@ odb::dbDatabase_destroy $base_db
 
 # ORIGIN OF EVERY CELL
 # Prefixes of the resizer's repairs, the tree builder, the flow's port and scan buffers, the tie script,
-# antenna repair, the ECO's own slew and clock buffers (flow/upsize_drivers.tcl) and the spare cells
+# antenna repair, the ECO's own slew and clock buffers (flow/upsize_drivers.tcl), the scan-enable tree and the
+# spare cells
 set prefixes {
   hold "hold buffers"
   clkbuf "clock tree buffers" clkload "clock tree buffers" delaybuf "clock tree buffers"
@@ -79,12 +80,13 @@ set prefixes {
   split "timing and fanout repair buffers" clone "timing and fanout repair buffers"
   place "timing and fanout repair buffers"
   fdps_slew "timing and fanout repair buffers" fdps_clk "clock tree buffers"
+  scan_en_tree "scan_en tree buffers"
   spare_ "spare cells and their ties"
 }
 set rows {
   "synthesised flops" "synthesised clock gates" "synthesised other logic" "timing and fanout repair buffers"
-  "port buffers" "hold buffers" "tie cells" "clock tree buffers" "antenna diodes" "spare cells and their ties"
-  "ECO additions"
+  "port buffers" "hold buffers" "tie cells" "clock tree buffers" "scan_en tree buffers" "antenna diodes"
+  "spare cells and their ties" "ECO additions"
 }
 foreach row [concat $rows [list SRAMs "tap cells" "fill cells"]] {
   dict set cells $row 0

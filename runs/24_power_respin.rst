@@ -4,7 +4,7 @@ Run 24: power respin from the floorplan, release 1.2
 Release 1.2 takes back power that the first closure spent, with the same
 function, outline, pins, limits and workload. Release 1.1 read 109.9 mW on
 sign-off's workload, of which the clock network drew 37.6 mW. This run
-rebuilds the block from the floorplan with a new clock tree, a timed
+rebuilt the block from the floorplan with a new clock tree, a timed
 ``scan_en`` tree, a hold margin of 0.05 ns and the antenna diodes kept out
 of ``repair_design``'s fanout count.
 
@@ -307,4 +307,123 @@ count in its log:
 Release 1.1's rounds (run 22) gave 4 and 1 buffers owed to diodes, with 4
 more behind them in the first round.
 
-The sign-off run had not ended when this was written.
+Sign-off
+--------
+
+``make views`` wrote the views (the LEF equals release 1.1's; the port
+slacks of the read-back lie within +0.0952 ns at the slow corner and
+-0.0324 ns at the fast one), and ``signoff run signoff/fdps.toml -j 8
+--record`` ended in **SIGNOFF OPEN fdps: 29 passed; open: rebuilt; not
+applicable: frozen, levels, faults, record**. ``rebuilt`` held release 1.1's
+committed Liberty models and spare list against the respin's, with
+``fdps:rebuilt`` on the pending list for that reason, and passed the LEF.
+``make checks`` passed: eight chains of 709 flops shift, ``scan_en`` reaches
+every scan-enable pin, reset, congestion, floorplan, TopMetal2, the clock
+gates and the spare cells (every cell within 131.6 um of a complete
+cluster). ``make size-report`` stopped on the ``scan_en`` tree's buffers,
+which it did not know, and ran once ``flow/report_size.tcl`` had a row for
+them. ``make`` therefore ended with an error, on that report alone.
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  power        3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  goals        6 of 6 items passed
+   OPEN  rebuilt      1 of 4 items passed
+   SIGNOFF OPEN fdps (not signed off): 29 passed; open: rebuilt; not applicable: frozen, levels, faults, record
+
+Sign-off's power on the same workload, mode and corner as release 1.1
+(``scripts/power_split.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 22)
+     - Release 1.2 (run 24)
+   * - Total
+     - 109.91 mW
+     - 89.02 mW
+   * - Clock, sequential, combinational, macro
+     - 37.62, 39.47, 15.79, 17.03 mW
+     - 16.89, 39.28, 15.82, 17.03 mW
+   * - Internal, switching, leakage
+     - 83.10, 26.79, 0.01 mW
+     - 65.77, 23.24, 0.01 mW
+   * - Clock tree cells
+     - 1,284 buffers 35.29 mW, 474 dummy loads 2.24 mW
+     - 1,168 buffers 16.87 mW
+   * - Hold cells
+     - 889, 0.43 mW
+     - 994, 0.46 mW
+   * - ``scan_en`` tree
+     - 876 ``buf_1`` in a chain
+     - 812 buffers, 0.00 mW (static in function)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 20)
+     - Release 1.2 (run 24)
+   * - Setup, slow corner
+     - +0.334 ns
+     - +0.508 ns
+   * - Hold, fast corner, every mode
+     - +0.006 ns
+     - +0.053 ns
+   * - Cell area, spares included
+     - 782,489 um2, 45,059 cells
+     - 743,060 um2, 44,490 cells
+   * - Clock pin slew, typical
+     - 108.2 ps
+     - 72.2 ps
+   * - Port skew, slow
+     - 0.267 ns
+     - 0.192 ns
+   * - Capacitance and slew, worst output, slow
+     - 80.4%, 78.1%
+     - 60.5%, 77.9%
+   * - DR7 (SRAM read, BIST read-back), DR8 fast
+     - +1.181, +1.824, +0.006 ns
+     - +1.003, +1.993, +0.053 ns
+   * - ``scan_en``: latest pin slow, hold at the pins fast
+     - 27.59 ns, +0.012 ns
+     - 1.898 ns, +0.354 ns
+   * - Static IR drop
+     - 0.130%
+     - 0.064%
+   * - Wire length
+     - 3,812,203 um
+     - 3,852,944 um
+
+The hold repair margin is 0.05 ns in the flow and the ECO, and sign-off read
++0.053 ns, so the last round's routes cost nothing. Its cost is 105 hold
+cells more than release 1.1's, 1,698 um2 and 0.03 mW, against the 39,429
+um2 and 20.9 mW that the respin saved.
+
+The kit's extra DRC rules ran once on release 1.1's layout in a side run of
+their own (``signoff run signoff/fdps_extra_drc.toml --only drc``, 2
+threads): 862 rules, no violation, 15,060 s. They were not run on run 24's
+layout.
+
+What failed or was left out
+---------------------------
+
+* Two stops on EST-0104 after global routing, described above; the run was
+  resumed, not rerun from scratch. The clean ``make signoff`` of the release
+  commit that must equal it has not been run.
+* The register spread of 0.727 ns misses the aim of 0.5 ns, and the SRAMs
+  are 0.25 ns early, under the band of 0.3 to 0.6 ns.
+* ``make size-report`` failed in the run, as above.
+* 128 ``sg13g2_buf_16`` stand at the tree builder's lowest branch points
+  (``clkbuf_*__f_*``); a ``-tree_buf`` of ``sg13g2_buf_8`` was not tried.
+* Building the ``scan_en`` tree takes 9 minutes in the placement stage,
+  because each ``insert_buffer`` estimates the 5,672-pin net again. Setting
+  the parasitics source to detailed routing for the build crashed OpenROAD
+  (signal 11) and was dropped.
+

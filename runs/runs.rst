@@ -242,11 +242,11 @@ without fill.
      - ``23_last_round_hold.rst``
    * - 24
      - 78a1d5c, then f2e71ce
-     - make signoff from a clean checkout of the power respin, stopped twice after global routing on EST-0104 and resumed from its clock-tree database; detailed route clean, first ECO round done (record gives how far it got)
-     - +0.45 (sign-off extraction of the first ECO round)
+     - make signoff from a clean checkout of the power respin, stopped twice after global routing on EST-0104 and resumed from its clock-tree database: **SIGNOFF OPEN**, 29 checks pass, ``rebuilt`` open against release 1.1's views; 89.0 mW (release 1.1: 109.9)
+     - +0.508 (sign-off)
+     - 0 (sign-off)
+     - +0.053 (sign-off, fast, every mode)
      - 0
-     - +0.02 (same)
-     - 0
-     - 0 (router)
-     - 735,391 (global route)
+     - 0 (sign-off)
+     - 743,060
      - ``24_power_respin.rst``
