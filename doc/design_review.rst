@@ -12,7 +12,7 @@ fault that held, its fix, the test or run that covers it, and its result.
 Rows DR1 to C7 give it at release 1.0 (run 19, a ``make signoff`` from a
 clean checkout of commit 7f42844 that ended in SIGNOFF PASS), rows P1 to P7
 at release 1.1 (run 20 at 1c1027c), and rows Q1 to Q7 at release 1.2 (run
-24), unless another run is named. Run 20
+24, whose build passed the release bars at b41b93e), unless another run is named. Run 20
 ran the same checks on the respin, and every one of them passed again.
 The hold margins of C7 and DR8 are thinner there, +0.006 ns at the fast
 corner (README and run 20's record).

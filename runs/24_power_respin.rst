@@ -411,6 +411,28 @@ their own (``signoff run signoff/fdps_extra_drc.toml --only drc``, 2
 threads): 862 rules, no violation, 15,060 s. They were not run on run 24's
 layout.
 
+Release bars
+------------
+
+The release commit b41b93e adds to the run's flow run 24's views (the LEF,
+equal to release 1.1's, both Liberty models and the spare list), its
+``runs/signoff.csv``, an empty ``signoff/pending`` and a goal of at most
+98.9 mW on ``power_mw``. ``signoff run signoff/fdps.toml --release``
+there, in the run's checkout on its build folder (12 threads, 13 minutes),
+held the four committed views to the built ones and the figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        57 of 57 items passed, 177 s
+   PASS  power        3 of 3 items passed, 321 s
+   PASS  drc          3 of 3 items passed, 795 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fdps: 31 passed; not applicable: frozen, levels, faults
+
 What failed or was left out
 ---------------------------
 

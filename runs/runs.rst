@@ -242,7 +242,7 @@ without fill.
      - ``23_last_round_hold.rst``
    * - 24
      - 78a1d5c, then f2e71ce
-     - make signoff from a clean checkout of the power respin, stopped twice after global routing on EST-0104 and resumed from its clock-tree database: **SIGNOFF OPEN**, 29 checks pass, ``rebuilt`` open against release 1.1's views; 89.0 mW (release 1.1: 109.9)
+     - make signoff from a clean checkout of the power respin, stopped twice after global routing on EST-0104 and resumed from its clock-tree database: **SIGNOFF OPEN**, 29 checks pass, ``rebuilt`` open against release 1.1's views; 89.0 mW (release 1.1: 109.9); **SIGNOFF PASS**, 31 checks, under ``--release`` at b41b93e
      - +0.508 (sign-off)
      - 0 (sign-off)
      - +0.053 (sign-off, fast, every mode)

@@ -22,7 +22,9 @@ from run 24 (runs/24_power_respin.rst), `make signoff NUM_CORES=8` at
 database after two stops after global routing: **SIGNOFF OPEN fdps: 29
 passed; open: rebuilt**, with `fdps:rebuilt` pending because the committed
 views were still release 1.1's. Power is 89.0 mW against release 1.1's
-109.9 mW. The release bars (`signoff run signoff/fdps.toml --release`) on run 24's build at b41b93e had not ended at this commit. The clean `make signoff` of the release commit,
+109.9 mW. The release bars (`signoff run signoff/fdps.toml --release`) on run 24's
+build at b41b93e ended in **SIGNOFF PASS fdps: 31 passed**, `rebuilt` and
+the power goal included. The clean `make signoff` of the release commit,
 which must give SIGNOFF PASS with `rebuilt` and equal run 24, has not been
 run yet.
 
