@@ -51,7 +51,8 @@ Open at release 1.2:
   The ECO no longer does (`make diode-count`: none in any round).
 * Building the `scan_en` tree with `insert_buffer` costs 9 minutes in the
   placement stage, because each insertion estimates the 5,672-pin net
-  again, and CI at 964b2bd took 26 minutes on a loaded machine.
+  again. CI took 26 minutes at 964b2bd on a loaded machine and 22 minutes at
+6f02a50 (passed at both), over the aim of about 20.
 * The sign-off mutants check keeps two engine mutants, which `make
   gate-check-mutants` catches. The kit's extra DRC rules passed on release
   1.1's layout in a side run (862 rules, 4 h 11 min at 2 threads) and were
