@@ -408,8 +408,14 @@ um2 and 20.9 mW that the respin saved.
 
 The kit's extra DRC rules ran once on release 1.1's layout in a side run of
 their own (``signoff run signoff/fdps_extra_drc.toml --only drc``, 2
-threads): 862 rules, no violation, 15,060 s. They were not run on run 24's
-layout.
+threads): 862 rules, no violation, 15,060 s. They ran once more on run 24's
+final layout, the release 1.2 layout, in a side run with its own output
+folder at b41b93e (``signoff run signoff/fdps_extra_drc.toml --only drc -D
+flow=<run 24's flow folder> -j 4``): **PASS drc, 3 of 3 items passed, 6191
+s**, 862 KLayout rules and no violation, the GDS equal to the database
+(``gds/wires``, ``gds/cells``). The SRAMs are read as black boxes (the
+kit's macros) and density is not checked, as the command notes in both
+runs.
 
 Release bars
 ------------

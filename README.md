@@ -26,7 +26,9 @@ views were still release 1.1's. Power is 89.0 mW against release 1.1's
 build at b41b93e ended in **SIGNOFF PASS fdps: 31 passed**, `rebuilt` and
 the power goal included. The clean `make signoff` of the release commit,
 which must give SIGNOFF PASS with `rebuilt` and equal run 24, has not been
-run yet.
+run yet. The kit's extra DRC rules, which releases leave out, passed on
+run 24's layout in a side run of their own (862 rules, no violation;
+runs/24_power_respin.rst).
 
 * Release 1.1, commit 6830abd (run 20, 109.9 mW): SIGNOFF PASS, 31 checks
   under `--release`; run 22 from a clean checkout, SIGNOFF PASS.
@@ -51,12 +53,10 @@ Open at release 1.2:
   The ECO no longer does (`make diode-count`: none in any round).
 * Building the `scan_en` tree with `insert_buffer` costs 9 minutes in the
   placement stage, because each insertion estimates the 5,672-pin net
-  again. CI took 26 minutes at 964b2bd on a loaded machine and 22 minutes at
-6f02a50 (passed at both), over the aim of about 20.
+  again. CI took 26 minutes at 964b2bd on a loaded machine and 22 minutes
+  at 6f02a50 (passed at both), over the aim of about 20.
 * The sign-off mutants check keeps two engine mutants, which `make
-  gate-check-mutants` catches. The kit's extra DRC rules passed on release
-  1.1's layout in a side run (862 rules, 4 h 11 min at 2 threads) and were
-  not run on release 1.2's.
+  gate-check-mutants` catches.
 
 The table gives the figures of run 24 and of release 1.1 (run 20, equal to
 run 22). The pictures are run 24's final layout (`make layout-image`, `make
