@@ -444,7 +444,7 @@ What failed or was left out
 
 * Two stops on EST-0104 after global routing, described above; the run was
   resumed, not rerun from scratch. The clean ``make signoff`` of the release
-  commit that must equal it has not been run.
+  (run 25, at c7e1cde) later repeated it exactly from an empty build folder.
 * The register spread of 0.727 ns misses the aim of 0.5 ns, and the SRAMs
   are 0.25 ns early, under the band of 0.3 to 0.6 ns.
 * ``make size-report`` failed in the run, as above.

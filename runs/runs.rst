@@ -250,3 +250,13 @@ without fill.
      - 0 (sign-off)
      - 743,060
      - ``24_power_respin.rst``
+   * - 25
+     - c7e1cde
+     - make signoff from a clean checkout of release 1.2 (b41b93e's RTL, constraints, flow and views), uninterrupted: **SIGNOFF PASS**, 30 checks, ``rebuilt`` and goals included; every database and figure equal to run 24's; **SIGNOFF PASS**, 31 checks, under ``--release`` at c7e1cde
+     - +0.508 (sign-off)
+     - 0 (sign-off)
+     - +0.053 (sign-off, fast, every mode)
+     - 0
+     - 0 (sign-off)
+     - 743,060
+     - ``25_clean_release_1_2.rst``

@@ -24,9 +24,12 @@ passed; open: rebuilt**, with `fdps:rebuilt` pending because the committed
 views were still release 1.1's. Power is 89.0 mW against release 1.1's
 109.9 mW. The release bars (`signoff run signoff/fdps.toml --release`) on run 24's
 build at b41b93e ended in **SIGNOFF PASS fdps: 31 passed**, `rebuilt` and
-the power goal included. The clean `make signoff` of the release commit,
-which must give SIGNOFF PASS with `rebuilt` and equal run 24, has not been
-run yet. The kit's extra DRC rules, which releases leave out, passed on
+the power goal included. Run 25 (runs/25_clean_release_1_2.rst), `make
+signoff NUM_CORES=8` from a clean checkout of c7e1cde (b41b93e with
+documents and the size report's `scan_en` row), ended in **SIGNOFF PASS
+fdps: 30 passed**, `rebuilt` included, with every database and figure equal
+to run 24's, and `--release` on its build at c7e1cde in **SIGNOFF PASS fdps:
+31 passed**. The kit's extra DRC rules, which releases leave out, passed on
 run 24's layout in a side run of their own (862 rules, no violation;
 runs/24_power_respin.rst).
 
@@ -37,8 +40,6 @@ runs/24_power_respin.rst).
 
 Open at release 1.2:
 
-* The clean `make signoff NUM_CORES=8` of the release commit has not been
-  run, so run 24's resumed build stands alone.
 * The register clock spread is 0.727 ns at the slow corner on sign-off's
   extraction, against the aim of 0.5 ns (release 1.1: 0.838 ns). The
   branches are balanced on placement estimates, where it reads 0.416 ns,
