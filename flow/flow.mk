@@ -7,7 +7,7 @@ FINAL_VARIANT = eco
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(FINAL_VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) $(FLOW_ARGS)
 
-.PHONY: synth outline floorplan place place-image place-report
+.PHONY: synth outline floorplan grid-probe place place-image place-report
 
 synth:
 	$(ORFS) synth
@@ -22,6 +22,10 @@ floorplan: outline
 
 place: floorplan
 	$(ORFS) do-place
+
+# The macro supply pin check must stop a floorplan whose macro grid misses SRAM supply pins.
+grid-probe: floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/probe_grid.tcl RUN_LOG_NAME_STEM=2_9_grid_probe
 
 place-image: place
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_6_image

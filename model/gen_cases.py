@@ -142,6 +142,13 @@ def split_packet(rng, args):
     table = changed_table(rng, table)
     stimulus += packet(np.concatenate([table, changed_table(rng, table[:6])]))
     stimulus += block(qpsk(rng, model.NEW_SYMBOLS))
+
+    # A block's last symbol beat inside a packet, while the block before is still in transform
+    table = changed_table(rng, table)
+    beats = packet(table)
+    symbols = block(qpsk(rng, model.NEW_SYMBOLS))
+    stimulus += symbols[:-1] + beats[:1] + symbols[-1:] + beats[1:]
+    stimulus += block(qpsk(rng, model.NEW_SYMBOLS))
     return stimulus
 
 

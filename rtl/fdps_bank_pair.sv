@@ -133,6 +133,7 @@ module fdps_bank_pair
     end
 
     fdps_sram u_sram (
+      .rst_n       (rst_n),
       .a_clk       (set_clk[s]),
       .a_men       (a_men_q),
       .a_wen       (1'b0),

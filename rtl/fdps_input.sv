@@ -66,10 +66,11 @@ module fdps_input
     end
   end
 
-  // A beat that waits at the port, or the next beat of an open packet, is known to be a
-  // configuration beat, so it is taken even while the block's last symbol beat must wait.
+  // While the next symbol beat would complete a block that cannot start its transform,
+  // ready rises only for a configuration beat that waits at the port: AXI4-Stream holds
+  // that beat unchanged, so its kind is known before it is taken.
   assign final_pending_next = (port_count_next == 7'(LAST_BEAT));
-  assign config_next = s_axis_tvalid && s_axis_tuser && (!take || !s_axis_tlast);
+  assign config_next = s_axis_tvalid && s_axis_tuser && !take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

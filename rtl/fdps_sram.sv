@@ -1,5 +1,6 @@
 // One RM_IHPSG13_2P_256x32_c2_bm_bist macro with its datasheet rules asserted.
 module fdps_sram (
+  input  logic        rst_n,               // for the assertions only
   input  logic        a_clk,
   input  logic        a_men,
   input  logic        a_wen,
@@ -101,15 +102,36 @@ module fdps_sram (
   end
 
   // BIST_EN change
+  // A reset ends BIST at once and drops BIST_EN without the quiet cycles (Interface
+  // specification, section BIST), so neither check applies at an edge in reset or at the
+  // first edge after the release.
   logic a_bist_en_before;
   logic a_enable_before;
+  logic a_out_of_reset;
   logic b_bist_en_before;
   logic b_enable_before;
+  logic b_out_of_reset;
+
+  always_ff @(posedge a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_out_of_reset <= 1'b0;
+    end else begin
+      a_out_of_reset <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_out_of_reset <= 1'b0;
+    end else begin
+      b_out_of_reset <= 1'b1;
+    end
+  end
 
   always_ff @(posedge a_clk) begin
     a_bist_en_before <= a_bist_en;
     a_enable_before <= any_enable;
-    if (a_bist_en != a_bist_en_before) begin
+    if (a_out_of_reset && a_bist_en != a_bist_en_before) begin
       a_bist_en_quiet: assert (!a_enable_before && !any_enable);
     end
   end
@@ -117,7 +139,7 @@ module fdps_sram (
   always_ff @(posedge b_clk) begin
     b_bist_en_before <= b_bist_en;
     b_enable_before <= any_enable;
-    if (b_bist_en != b_bist_en_before) begin
+    if (b_out_of_reset && b_bist_en != b_bist_en_before) begin
       b_bist_en_quiet: assert (!b_enable_before && !any_enable);
     end
   end
