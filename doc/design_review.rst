@@ -53,7 +53,7 @@ corner (README and run 20's record).
      - medium
      - BIST_EN reaches the macros two stages after functional access is
        blocked, commands are delayed to match, and initialisation waits for
-       ``bist_en`` to be low for 8 edges.
+       nine edges of ``bist_en`` low (interface specification, section BIST).
      - Assertion of the datasheet rule at every macro. Bench run ``bist``:
        entry during initialisation and in mid-traffic, then reset and a
        checked block.

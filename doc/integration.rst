@@ -227,11 +227,11 @@ ports come from the same test controller and share its budget.
 The BIST controller must keep to the rules of the interface specification
 (section BIST). A command taken at edge E acts on the macro at E+4, and its
 read data is on ``bist_dout_a`` or ``bist_dout_b`` from E+7. The first edge
-after ``rst_n`` rises still belongs to the reset. Once ``bist_en`` is seen
-high after initialisation, the block locks until the next reset, and the
-block must be reset after BIST, because BIST overwrites the stored block and
-the weight table. A reset released with ``bist_en`` high waits for 8 edges of
-``bist_en`` low before it initialises.
+after ``rst_n`` rises still belongs to the reset. The block must be reset
+after BIST, because BIST overwrites the stored block and the weight table.
+The edge at which initialisation starts after a reset released with
+``bist_en`` high, and the edges at which ``bist_en`` locks the block until the
+next reset, are given in the interface specification, section BIST.
 
 Scan
 ----

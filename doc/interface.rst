@@ -373,7 +373,8 @@ Throughput and latency
    * - Block period
      - 640 cycles
      - Steady-state cycles per block with the input always valid and the
-       output always ready
+       output always ready, also with a configuration packet of up to 128
+       beats before every block
    * - Latency
      - 700 cycles
      - From the cycle in which a block's last symbol beat is accepted to the
@@ -384,23 +385,26 @@ The input accepts the beat that carries a block's last symbol only in a cycle
 in which the block can start its transform at once, so latency does not grow
 when the input runs ahead of the engine. While the next symbol beat would
 complete a block and the transform cannot start yet, ``s_axis_tready`` stays
-low for every beat, configuration beats included, because the block cannot
-tell the kind of a beat before it accepts it. ``s_axis_tready`` can also drop
-for a cycle at other times, when a symbol or weight write meets a copy in the
-same memory bank.
+low except to take a configuration beat that already waits at the port.
+``s_axis_tready`` can also drop, for up to 8 cycles at a time, when a symbol
+or weight write meets the overlap or table copy in the same memory bank.
 
 Reset
 -----
 
 ``rst_n`` low resets the whole block at once. It must stay low for at least 4
 rising edges of ``clk_core`` with the clock running. This length clears the
-two-stage release synchroniser and every pipeline valid bit.
+two-stage release synchroniser and every pipeline valid bit. Edges after the
+release are counted from the first rising edge after ``rst_n`` rises, edge 1,
+which still belongs to the reset.
 
 * While ``rst_n`` is low, and until initialisation has ended, ``s_axis_tready``
   and ``m_axis_tvalid`` are low. Any output beat that was waiting is dropped.
-* Initialisation starts two cycles after release and writes zeros to the
-  weight table and the overlap positions of both memory sets. It takes at most
-  100 cycles. ``s_axis_tready`` rises when it ends.
+* With ``bist_en`` low, initialisation starts at edge 3 and writes zeros to
+  the weight table and the overlap positions of both memory sets.
+  ``s_axis_tready`` rises at edge 55, when it ends, so edge 56 is the first
+  that can take a beat. With ``bist_en`` high after the release,
+  initialisation starts later (see BIST).
 * A reset does not touch the memory macros. Initialisation then rewrites the
   table and the overlap positions, and every other word that function reads
   is written before it is read.
@@ -449,13 +453,20 @@ cycle before or after its BIST_EN changes, as its datasheet requires.
 
 BIST overwrites the stored block, the overlap and the weight table, so the
 block must be reset after BIST. Once ``bist_en`` is seen high at an edge E
-after initialisation has started, the block locks: no input beat is accepted
+from the edge at which initialisation starts, the block locks: no input beat is accepted
 after edge E+1, and no new output beat is presented after edge E+1, until the
 next reset. A beat
 that was already valid on the output stays valid until it is accepted. If
-``bist_en`` is high when reset is released, BIST may run as usual, and
-initialisation starts only once ``bist_en`` has been low for 8 consecutive
-edges. ``bist_dout_a`` and ``bist_dout_b`` are zero in reset. A reset during
+``bist_en`` is high when reset is released, BIST may run as usual. Counting
+edges as in Reset:
+
+* With ``bist_en`` low at edge 2, initialisation starts at edge 3, even if
+  ``bist_en`` was high at edge 1.
+* Otherwise, initialisation starts at the edge that follows nine consecutive
+  edges with ``bist_en`` low.
+* ``bist_en`` high at that edge, or at any later edge, locks the block.
+
+``bist_dout_a`` and ``bist_dout_b`` are zero in reset. A reset during
 BIST ends it at once, without the quiet cycles around BIST_EN, so the macro
 contents are undefined afterwards. Initialisation rewrites every word that
 function reads before it writes it.
@@ -480,8 +491,8 @@ Where requests meet
    * - Two packets before the same block's last symbol
      - The later beat for a bin wins.
    * - Symbol or weight write against an overlap or table copy in one bank
-     - The copy goes first and the input waits a cycle. Order and data are
-       unchanged.
+     - The copy goes first and the input waits until the copies have left
+       the bank. Order and data are unchanged.
    * - Output drain against the engine
      - They never share a memory port. A block drains from its own set, which
        the engine has finished.

@@ -173,11 +173,12 @@ Sequencer
        accepted
    * - ``last_beat_taken``
      - input, sequencer
-     - The block's last symbol beat was accepted in this cycle
+     - The block's last symbol beat leaves the input's head register in this
+       cycle, one cycle after its port handshake
    * - ``block_start``
      - sequencer, engine and input
-     - One-cycle pulse, two cycles after ``last_beat_taken``; the weight flags
-       clear one cycle later
+     - One-cycle pulse, one cycle after ``last_beat_taken`` and so two cycles
+       after the port handshake; the weight flags clear one cycle later
    * - ``block_done``
      - engine, sequencer
      - One-cycle pulse, one cycle after the engine's last write request
@@ -254,10 +255,12 @@ channel has a full cycle with a register at each end.
        DOUT register, read-back multiplexer, ``bist_dout`` register
      - 4 and 7 edges
 
-With ``block_done`` in cycle d, the first drain read is issued in cycle d+3
-and ``m_axis_tvalid`` rises in cycle d+9. The next block may start in cycle
-d+4 when its last beat is waiting, so a block takes the engine's 556 cycles
-and 4 more, and the latency is the engine time and 12 cycles.
+The engine takes 563 cycles: ``block_done`` comes 563 cycles after
+``block_start``. With ``block_done`` in cycle d, the first drain read is
+issued in cycle d+4 and ``m_axis_tvalid`` rises in cycle d+10. The next block
+may start in cycle d+4 when its last beat is waiting, so a block takes 563 + 4
+= 567 cycles, and the latency from the port handshake is 2 + 563 + 10 = 575
+cycles.
 
 Clocks and resets
 -----------------

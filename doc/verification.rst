@@ -122,7 +122,7 @@ Checks in every run
 * At every rising edge with ``rst_n`` low, ``s_axis_tready``,
   ``m_axis_tvalid``, ``bist_dout_a`` and ``bist_dout_b`` must be low.
 * After release, ``s_axis_tready`` must stay low for at least 20 edges and rise
-  within 104 edges. Initialisation starts two cycles after release and writes
+  within 104 edges. Initialisation starts at edge 3 after the release and writes
   at least 44 words into every bank through its one write port (32 table
   words and 12 overlap positions), and it takes at most 100 cycles. When
   ``bist_en`` is high at the release, both bounds count from the eighth

@@ -243,7 +243,8 @@ module fdps_input
   assign copy_flag[1] = weight_flag[{copy_bank_q, copy_addr_q[4:0], 1'b1}];
 
   // ARBITER
-  // A copy takes its bank first, and a beat that needs the same bank waits a cycle.
+  // A copy takes its bank first, and a beat that needs the same bank waits until the copies
+  // have left it.
   logic  beat_writes;
   bank_t beat_bank [2];
   addr_t beat_addr [2];

@@ -33,7 +33,8 @@ package fdps_pkg;
   localparam int BIST_READBACK_LATENCY = 7;
 
   // INITIALISATION
-  localparam int BIST_QUIET_EDGES = 8;         // bist_en low this long before initialisation starts
+  localparam int BIST_QUIET_EDGES = 8;         // quiet count: with bist_en high after the release, initialisation
+                                                // starts after nine edges of bist_en low at the pin
 
   typedef logic [WORD_WIDTH-1:0] word_t;
   typedef logic [ADDR_WIDTH-1:0] addr_t;

@@ -46,8 +46,8 @@ module fdps_sequencer
   logic        init_start;
   logic        init_end;
 
-  // The quiet count starts full, so initialisation begins straight after release
-  // unless bist_en was high at the release edge.
+  // The quiet count starts full, so initialisation starts at edge 3 after the release
+  // unless bist_en is high at edge 2 (edge 1 being the first rising edge with rst_n high).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet_count <= 4'(BIST_QUIET_EDGES);
