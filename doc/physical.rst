@@ -236,15 +236,24 @@ Power grid
 
 The rails connect straight up to TopMetal1. The SRAM supply pins ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` run upright on Metal4, with ``VDD!`` over the
-lower 47 um of the macro and ``VDDARRAY!`` over the rest. A strap pitch of
+lower 47 um of the macro (32 of its 40 shapes; 8 run the full height) and
+``VDDARRAY!`` over the rest. A strap pitch of
 40 um therefore puts straps of both nets over each pin in either orientation.
 ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``.
 
-We draw no Metal5 straps over the rows. With Metal5 straps there, pdngen left
+No Metal5 straps are drawn over the rows. With Metal5 straps there, pdngen left
 the rails around every strap unconnected and stopped with PDN-0179. Metal5 is
 also the only horizontal signal layer over the macros. Nothing is drawn
 on TopMetal2. The flow runs ``check_power_grid`` on both nets after the grid is
-built, and stops on any unconnected shape or macro supply pin.
+built, and stops on any unconnected shape or macro supply pin. It then stops
+with FLW 930 unless every shape of every macro supply pin carries a via of
+its own net up from the shape's layer (``flow/check_grid.tcl``): 896 shapes
+on the eight SRAMs. ``make grid-probe`` (in CI) builds the floorplan with the
+macro grid's straps 200 um apart from an offset of 60 um, which
+``check_power_grid`` passes while 32 of the 40 ``VDD!`` shapes of each SRAM
+carry no via, and passes only if the check stops it with FLW 930. With the
+straps from an offset of 8 um instead, ``check_power_grid`` itself stops the
+floorplan (PSM-0069, ``VDDARRAY!`` unconnected).
 
 Clocks and constraints
 ----------------------
@@ -372,7 +381,8 @@ from a cluster gets a cluster of its own. The 20 um left to the rule of 150
 um covers legalisation and the cells that the tree and the repairs add. On
 run 20's placement this gave 78 clusters (70 from 53 grid points, 17 of
 them dense, and 8 for uncovered cells), 1,248 cells with their ties and
-15,285 um\ :sup:`2`.
+15,285 um\ :sup:`2`; on run 26's, the delivered layout, 77 clusters, 1,232
+cells and 15,089 um\ :sup:`2`.
 
 Every input of a spare, the flop's clock, reset, ``SCD`` and ``SCE``
 included, is tied low through the cluster's own tie cells, at most eight pins
@@ -482,8 +492,10 @@ the set gates' trees at the slow corner. ``flow/balance_tree.tcl`` puts
 mean register arrival is within 50 ps of the latest branch's, and only then
 is the SDC read, so that the port budgets count from the balanced mean. The
 macros have their own nets below the set gates and are not balanced to the
-registers. They stay about 0.5 ns early, as the SRAM read paths (DR7) and the
-hold at the macro inputs (DR8) need.
+registers. They stay early, as the SRAM read paths (DR7) and the hold at the
+macro inputs (DR8) need: on the delivered layout (run 26) their mean arrival
+is 0.30 ns before the registers' mean at the slow corner and 0.12 ns at the
+fast corner.
 
 ``scan_en`` drives 5,672 scan-enable pins. Left to ``repair_design``, which
 buffers it for fanout alone, it became a chain of 876 ``sg13g2_buf_1`` up to

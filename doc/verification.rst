@@ -76,15 +76,15 @@ Runs
    * - ``+test=packet_offsets``
      - packet_offsets
      - File gaps, output always ready
-     - None
+     - Latency at most 700 cycles
    * - ``+test=short_packet``
      - short_packet
      - File gaps, output always ready
-     - None
+     - Latency at most 700 cycles
    * - ``+test=split_packet``
      - split_packet
      - File gaps, output always ready
-     - None
+     - Latency at most 700 cycles
    * - ``+test=reset +seed=1``, ``+seed=2``
      - reset_first, reset_second
      - reset_first with file gaps, a reset of 4 rising edges at a random cycle,
@@ -184,7 +184,9 @@ initialisation is running:
    macro, with writes on both ports at its first edge and reads at its last.
    ``m_axis_tready`` rises 20 cycles after entry, and only the waiting beat may
    leave in the next 200 cycles.
-#. A reset of minimum length, then after_bist, checked in full.
+#. Sixteen edges of writes on both BIST ports, a reset that falls in the
+   middle of a cycle while they run, with ``bist_en`` low two cycles later,
+   before the release, then after_bist, checked in full.
 
 The ``bist_release`` run covers the release of a reset with ``bist_en`` high:
 
@@ -232,7 +234,10 @@ The split_packet case therefore sends:
   and the rest in the other;
 * a full packet, one block, and then a short packet of 27 beats right after
   the swap, while the sets still differ, followed by two blocks;
-* a packet of 131 beats, whose last three beats must be ignored, and a block.
+* a packet of 131 beats, whose last three beats must be ignored, and a block;
+* a block whose last symbol beat comes after the first beat of a packet,
+  with the rest of the packet after it, while the block before is still in
+  transform, and one more block.
 
 Every table differs from the one before in every bin, and every packet lands
 before pass X reaches the table words.
