@@ -260,3 +260,13 @@ without fill.
      - 0 (sign-off)
      - 743,060
      - ``25_clean_release_1_2.rst``
+   * - 26
+     - 98d4ff6
+     - release 1.3: make signoff from a clean checkout with the input's handshake mended, uninterrupted: **SIGNOFF FAIL**, 29 checks pass, ``rebuilt`` failed against release 1.2's views only; views committed at c435862; **SIGNOFF PASS**, 31 checks, under ``--release`` at c435862
+     - +0.328 (sign-off)
+     - 0 (sign-off)
+     - +0.051 (sign-off, fast, every mode)
+     - 0
+     - 0 (sign-off)
+     - 739,700
+     - ``26_release_1_3.rst``

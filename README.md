@@ -8,89 +8,91 @@ which 192 samples are kept: 4/3 samples per symbol. One radix-4 and radix-3
 butterfly engine does all eight passes out of eight two-port 256x32 SRAMs in
 two sets of four banks, which swap roles every block.
 
-![Cells and macros of the final layout, run 24](runs/layout.png)
+![Cells and macros of the final layout, run 26](runs/layout.png)
 
-![Clock tree buffers and spare clusters over the macros and rows, run 24](runs/clock_tree.png)
+![Clock tree buffers and spare clusters over the macros and rows, run 26](runs/clock_tree.png)
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 is commit b41b93e, a power respin of release 1.1 from the
-floorplan with a new clock tree, a timed `scan_en` tree and more hold
-margin, at the same function, outline, pins and limits. Its figures come
-from run 24 (runs/24_power_respin.rst), `make signoff NUM_CORES=8` at
-78a1d5c with an empty build folder, resumed at f2e71ce from its clock-tree
-database after two stops after global routing: **SIGNOFF OPEN fdps: 29
-passed; open: rebuilt**, with `fdps:rebuilt` pending because the committed
-views were still release 1.1's. Power is 89.0 mW against release 1.1's
-109.9 mW. The release bars (`signoff run signoff/fdps.toml --release`) on run 24's
-build at b41b93e ended in **SIGNOFF PASS fdps: 31 passed**, `rebuilt` and
-the power goal included. Run 25 (runs/25_clean_release_1_2.rst), `make
-signoff NUM_CORES=8` from a clean checkout of c7e1cde (b41b93e with
-documents and the size report's `scan_en` row), ended in **SIGNOFF PASS
-fdps: 30 passed**, `rebuilt` included, with every database and figure equal
-to run 24's, and `--release` on its build at c7e1cde in **SIGNOFF PASS fdps:
-31 passed**. The kit's extra DRC rules, which releases leave out, passed on
-run 24's layout in a side run of their own (862 rules, no violation;
-runs/24_power_respin.rst).
+Release 1.3 is commit c435862. It mends the input's handshake, so that a
+block's last symbol beat that follows a configuration beat of an open packet
+is taken only when its transform can start (latency 575 cycles in every
+locked case, where the new `split_packet` case read 1,055 before), and the
+SRAM wrapper's BIST_EN assertions, which no longer apply across a reset. The
+floorplan's macro supply-pin check now needs a via on every shape of every
+SRAM supply pin (`make grid-probe` shows it stopping a floorplan that
+`check_power_grid` passes). The layout was made again from synthesis with
+release 1.2's flow, outline, pins and limits: run 26
+(runs/26_release_1_3.rst), `make signoff NUM_CORES=8` from a clean checkout
+of 98d4ff6, uninterrupted, ended in **SIGNOFF FAIL fdps: 29 passed; failed:
+rebuilt**, only because the committed views were still release 1.2's; every
+own check passed. With run 26's views and figures committed (c435862), the
+release bars (`signoff run signoff/fdps.toml --release`) on run 26's build
+ended in **SIGNOFF PASS fdps: 31 passed; not applicable: frozen, levels, faults** (rebuilt 4 of 4, goals 7 of 7, record 17 of 17, lock 3 of 3).
 
+* Release 1.2, commit b41b93e (run 24, 89.0 mW): SIGNOFF PASS, 31 checks
+  under `--release`; run 25 from a clean checkout, SIGNOFF PASS.
 * Release 1.1, commit 6830abd (run 20, 109.9 mW): SIGNOFF PASS, 31 checks
   under `--release`; run 22 from a clean checkout, SIGNOFF PASS.
 * Release 1.0, commit e4f2ed2 (run 19): SIGNOFF PASS, 31 checks under
   `--release`.
 
-Open at release 1.2:
+Open at release 1.3:
 
-* The register clock spread is 0.727 ns at the slow corner on sign-off's
-  extraction, against the aim of 0.5 ns (release 1.1: 0.838 ns). The
-  branches are balanced on placement estimates, where it reads 0.416 ns,
-  and the routed clock nets of the bank-pair registers in the channels come
-  out slower. The SRAMs are then clocked 0.25 ns before the register mean
-  (release 1.1: 0.31 ns).
-* The spare-cell step made 80 clusters of release 1.1's sixteen cells
-  where release 1.1 had 78, since it places clusters until every cell is
-  covered.
+* The register clock spread is 0.791 ns at the slow corner on sign-off's
+  extraction, against the aim of 0.5 ns (release 1.2: 0.727 ns). The
+  branches are balanced on placement estimates, and the routed clock nets
+  of the bank-pair registers in the channels come out slower. The SRAMs are
+  clocked 0.30 ns before the register mean, at the lower edge of the band
+  of 0.3 to 0.6 ns.
+* The aim of 80% of each slew and capacitance limit is missed on two pins
+  at the slow corner: 83.5% capacitance at a SRAM output register's Q
+  (`g_bank[1].u_bank_pair.g_set[0].a_dout_q[22]`) and 81.6% slew at one
+  logic output (release 1.2: 60.5% and 77.9%). Sign-off's own limits pass.
+* The spare-cell step made 77 clusters where release 1.1 had 78 and
+  release 1.2 80; `make spare-check` passes (every cell within 150 um).
 * The repair after global routing still counts antenna diodes toward the
   fanout limit; taking them off there stopped `repair_design` on EST-0104.
-  The ECO no longer does (`make diode-count`: none in any round).
-* Building the `scan_en` tree with `insert_buffer` costs 9 minutes in the
-  placement stage, because each insertion estimates the 5,672-pin net
-  again. CI took 26 minutes at 964b2bd on a loaded machine and 22 minutes
-  at 6f02a50 (passed at both), over the aim of about 20.
+  The ECO does not (`make diode-count` on run 26: none in any round).
+* Building the `scan_en` tree with `insert_buffer` costs about 9 minutes in
+  the placement stage, because each insertion estimates the 5,672-pin net
+  again. CI took 22 minutes at 6f02a50, over the aim of about 20.
 * The sign-off mutants check keeps two engine mutants, which `make
   gate-check-mutants` catches.
 
-The table gives the figures of run 24 and of release 1.1 (run 20, equal to
-run 22). The pictures are run 24's final layout (`make layout-image`, `make
+The table gives the figures of run 26 and of release 1.2 (run 24, equal to
+run 25). The pictures are run 26's final layout (`make layout-image`, `make
 tree-image`).
 
-| Target | Specification | Release 1.2 (run 24) | Release 1.1 (run 20) | Check |
+| Target | Specification | Release 1.3 (run 26) | Release 1.2 (run 24) | Check |
 |---|---|---|---|---|
 | Block period, input always valid | at most 640 cycles | 567 cycles | 567 cycles | sign-off `bench` |
-| Latency, last symbol to first sample | at most 700 cycles | 575 cycles | 575 cycles | sign-off `bench` |
+| Latency, last symbol to first sample, every plain case | at most 700 cycles | 575 cycles | 575 cycles (`split_packet`'s new packet: 1,055) | sign-off `bench` |
 | Output against the model | bit for bit | all bench runs match, RTL and netlists | all bench runs match | sign-off `bench`, `gatesim` |
-| Power at 140 MHz on the workload, typical corner | at most 98.9 mW (10% under release 1.1) | 89.0 mW | 109.9 mW | sign-off `power` |
-| Clock network power | | 16.9 mW | 37.6 mW | sign-off `power` |
-| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | at least +0.20 ns (goal) | +0.508 ns | +0.334 ns | sign-off `slack`, `goals` |
-| Hold, every mode and corner, 50 ps uncertainty | at least +0.036 ns (goal) | +0.053 ns at the fast corner in every mode | +0.006 ns | sign-off `slack`, `goals` |
-| Cell area, spares included, no fill | at most 782,489 um2 (goal) | 743,060 um2 | 782,489 um2 | sign-off `placement`, `goals` |
-| Clock tree | about 1,300 buffers at most | 1,168 buffers, 23,128 um2, no dummy loads | 1,287 buffers and 474 dummy loads, 66,088 um2 | `make tree-report` |
-| Register clock spread, slow corner | at most 0.5 ns | 0.727 ns, missed (0.416 ns on placement estimates) | 0.838 ns | `make tree-report` |
-| Register insertion, slow and fast | | 2.323 and 0.990 ns (mean) | 2.242 and 0.994 ns (mean) | `make review-report` |
-| SRAM clock against the register mean, slow | 0.3 to 0.6 ns early | 0.25 ns early, below the band | 0.31 ns early | `make review-report` |
-| Clock pin slew, typical corner | at most 150 ps (sign-off bar) | 72.2 ps | 108.2 ps | sign-off `clocks` |
-| `scan_en`, latest arrival after the port, slow | at most 5 ns | 1.898 ns | 27.59 ns | `make review-report` |
-| `scan_en` hold in capture, fast | at least +0.036 ns | +0.053 ns (capture, all endpoints), +0.354 ns at the scan-enable pins | +0.012 ns | sign-off `slack`, `make review-report` |
-| Hold cells | | 994, 16,215 um2 | 889, 14,517 um2 | `make review-report` |
-| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.003 and +1.993 ns | +1.181 and +1.824 ns | `make review-report` |
-| Hold at the macro inputs (DR8), fast | slack at least 0 | +0.053 ns | +0.006 ns | `make review-report` |
-| Slew and capacitance margin, slow | at most 80% of each limit | 60.5% capacitance, 77.9% slew | 80.4% capacitance, 78.1% slew | `make review-report` |
-| Buffers on nets over the fanout limit only by diodes, ECO | none | none in any round | 4 and 1 (rounds 1 and 2) | `make diode-count` |
-| Spare cells | release 1.1's types and counts, within 150 um | 80 clusters of the same 16 cells, 1,280 cells, 15,676 um2 (2.11%); `make spare-check` passes | 78 clusters, 1,248 cells, 132.8 um | `make spare-check` |
-| Static IR drop | at most 3% per rail | 0.064% | 0.130% | sign-off `ir` |
-| DRC, LVS, antennas, routing | clean | clean; the kit's main rules (590) | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Scan shift, four-state reset, congestion, TopMetal2 | all pass | pass: 8 chains of 709 flops shift, reset, congestion, floorplan, TopMetal2, clock gates | pass | `make checks` |
-| Hand-off views read back | pins and port timing as the block's | pins, north order and TopMetal2 pass; port slacks within +0.0952 ns slow, -0.0324 ns fast | pass | `make views` |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 30 of 30, 18 of 20 | 99.7%, 99.2%; 30 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
+| Power at 140 MHz on the workload, typical corner | at most 98.9 mW | 88.8 mW | 89.0 mW | sign-off `power` |
+| Clock network power | | 16.8 mW | 16.9 mW | sign-off `power` |
+| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | at least +0.20 ns (goal) | +0.328 ns | +0.508 ns | sign-off `slack`, `goals` |
+| Hold, every mode and corner, 50 ps uncertainty | at least +0.036 ns (goal) | +0.051 ns at the fast corner in every mode | +0.053 ns | sign-off `slack`, `goals` |
+| Cell area, spares included, no fill | at most 782,489 um2 (goal) | 739,700 um2 | 743,060 um2 | sign-off `placement`, `goals` |
+| Clock tree | about 1,300 buffers at most | 1,147 buffers, no dummy loads | 1,168 buffers, 23,128 um2 | `make size-report`, `make tree-image` |
+| Register clock spread, slow corner | at most 0.5 ns | 0.791 ns, missed | 0.727 ns, missed | `make review-report` |
+| Register insertion, slow and fast | | 2.333 and 0.996 ns (mean) | 2.323 and 0.990 ns (mean) | `make review-report` |
+| SRAM clock against the register mean, slow | 0.3 to 0.6 ns early | 0.30 ns early (fast: 0.12) | 0.25 ns early, below the band | `make review-report` |
+| Clock pin slew, typical corner | at most 150 ps (sign-off bar) | 109.1 ps | 72.2 ps | sign-off `clocks` |
+| `scan_en`, latest arrival after the port, slow | at most 5 ns | 2.026 ns | 1.898 ns | `make review-report` |
+| `scan_en` hold in capture, fast | at least +0.036 ns | +0.051 ns (capture, all endpoints), +0.361 ns at the scan-enable pins | +0.053 ns, +0.354 ns | sign-off `slack`, `make review-report` |
+| Hold cells | | 856 | 994, 16,215 um2 | `make review-report` |
+| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.040 and +2.039 ns | +1.003 and +1.993 ns | `make review-report` |
+| Hold at the macro inputs (DR8), fast | slack at least 0 | +0.051 ns | +0.053 ns | `make review-report` |
+| Slew and capacitance margin, slow | at most 80% of each limit | 83.5% capacitance, 81.6% slew, missed | 60.5% capacitance, 77.9% slew | `make review-report` |
+| Buffers on nets over the fanout limit only by diodes, ECO | none | none in any round | none in any round | `make diode-count` |
+| Spare cells | release 1.1's types and counts, within 150 um | 77 clusters of the same cells, 1,232 cells with ties, 15,089 um2 (2.04%); `make spare-check` passes | 80 clusters, 1,280 cells, 15,676 um2 | `make spare-check` |
+| Static IR drop | at most 3% per rail | 0.081% | 0.064% | sign-off `ir` |
+| DRC, LVS, antennas, routing | clean | clean; the kit's main rules | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Macro supply pins on the grid | a via on every pin shape | 896 of 896 shapes (floorplan, FLW 938); `make grid-probe` fails a broken grid | not checked per shape | flow, `make grid-probe` |
+| Scan shift, four-state reset, congestion, TopMetal2 | all pass | pass: 8 chains of 709 flops shift, reset, congestion, floorplan, TopMetal2, spares, clock gates | pass | `make checks` |
+| Hand-off views read back | pins and port timing as the block's | pins, north order and TopMetal2 pass; port slacks within +0.0737 ns slow, -0.0365 ns fast | within +0.0952 and -0.0324 ns | `make views` |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 100% and 90% | 99.7%, 99.2%; 100% and 90% | sign-off `coverage`, `mutants` |
 | Outline | 1.6:1, 46% starting utilisation | 2237.76 x 1398.60 um, unchanged | same | frozen at 10e0667 |
 
 The block is larger than the estimate of 31,000 cells. The internal sample
@@ -127,7 +129,8 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: model tests, the clock gate check, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database and the floorplan check |
+| `make test` | The CI run: model tests, the clock gate check, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database, the floorplan check and `make grid-probe` |
+| `make grid-probe` | Builds the floorplan's grid with the SRAM straps 200 um apart and passes only if the macro supply-pin check stops it with FLW 930 |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make vectors` | Writes the bench vectors in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
