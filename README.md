@@ -56,7 +56,8 @@ Open at release 1.3:
   The ECO does not (`make diode-count` on run 26: none in any round).
 * Building the `scan_en` tree with `insert_buffer` costs about 9 minutes in
   the placement stage, because each insertion estimates the 5,672-pin net
-  again. CI took 22 minutes at 6f02a50, over the aim of about 20.
+  again. CI passed with an empty HOME at 28d629f in 24 minutes (its first 8
+  beside the release run; `make grid-probe` included), over the aim of about 20.
 * The sign-off mutants check keeps two engine mutants, which `make
   gate-check-mutants` catches.
 
