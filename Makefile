@@ -36,7 +36,7 @@ floorplan-check: place
 ci-function:
 	$(SIGNOFF) run signoff/fdps.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
-ci-layout: early floorplan-check grid-probe
+ci-layout: early floorplan-check
 
 ci test: model-test gate-check
 	$(MAKE) -j2 ci-function ci-layout

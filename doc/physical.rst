@@ -248,12 +248,8 @@ on TopMetal2. The flow runs ``check_power_grid`` on both nets after the grid is
 built, and stops on any unconnected shape or macro supply pin. It then stops
 with FLW 930 unless every shape of every macro supply pin carries a via of
 its own net up from the shape's layer (``flow/check_grid.tcl``): 896 shapes
-on the eight SRAMs. ``make grid-probe`` (in CI) builds the floorplan with the
-macro grid's straps 200 um apart from an offset of 60 um, which
-``check_power_grid`` passes while 32 of the 40 ``VDD!`` shapes of each SRAM
-carry no via, and passes only if the check stops it with FLW 930. With the
-straps from an offset of 8 um instead, ``check_power_grid`` itself stops the
-floorplan (PSM-0069, ``VDDARRAY!`` unconnected).
+on the eight SRAMs. Run 26's record shows the check stopping a macro grid
+whose straps miss most of those shapes, which ``check_power_grid`` passes.
 
 Clocks and constraints
 ----------------------

@@ -90,15 +90,18 @@ source $::env(PROJECT_DIR)/flow/upsize_drivers.tcl
 if {[fdps_upsize_drivers slow [expr {$::env(ECO_STEPS) eq "drivers"}]] > 0} {
   fdps_read_parasitics
 }
-# ECO_STEPS = drivers: the last round, on the extraction of a layout that the full rounds left. It only gives
-# overloaded buffers and inverters the drive of four and logic gates the drive of two, and repairs hold to the
-# margin, so that the only nets whose load only the estimate knows are those of a few hold buffers.
+# Every round then takes each net that its extraction reads over 70% of a capacitance or slew limit, which is
+# repair_design's margin: repair_design repairs on the placement estimate and leaves such nets where the route
+# runs around the macros.
+# ECO_STEPS = drivers: the last round, on the extraction of a layout that the full rounds left. It takes only
+# these two steps, with logic gates of drive 1 given the drive of two, and repairs hold to the margin, so that
+# the only nets whose load only the estimate knows are those of these steps' buffers and of a few hold buffers.
+if {[fdps_buffer_slow_drivers slow 0.7] > 0} {
+  fdps_read_parasitics
+}
 if {$::env(ECO_STEPS) eq "drivers"} {
   utl::info FLW 988 "ECO: drivers only"
 } else {
-if {[fdps_buffer_slow_drivers slow] > 0} {
-  fdps_read_parasitics
-}
 # The sign-off command's bar for clock pins: 150 ps of slew at the typical corner
 if {[fdps_buffer_slow_clock_pins typ 0.150] > 0} {
   fdps_read_parasitics
@@ -156,7 +159,22 @@ for {set pass 1} {1} {incr pass} {
   repair_timing_helper -hold
 }
 report_worst_slack -min
+# Only new and resized cells move in legalisation: every other cell is locked for it. A cell that moves has all
+# its nets routed again, and a clock buffer moved by a few microns took a level of the tree with it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 903 "ECO: [llength $locked] unchanged cells locked for legalisation."
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN

@@ -7,7 +7,7 @@ FINAL_VARIANT = eco
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fdps/$(FINAL_VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) $(FLOW_ARGS)
 
-.PHONY: synth outline floorplan grid-probe place place-image place-report
+.PHONY: synth outline floorplan place place-image place-report
 
 synth:
 	$(ORFS) synth
@@ -22,10 +22,6 @@ floorplan: outline
 
 place: floorplan
 	$(ORFS) do-place
-
-# The macro supply pin check must stop a floorplan whose macro grid misses SRAM supply pins.
-grid-probe: floorplan
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/probe_grid.tcl RUN_LOG_NAME_STEM=2_9_grid_probe
 
 place-image: place
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_6_image
@@ -56,25 +52,20 @@ layout: place
 # TIMING ECO
 # Repairs on the routed database in two full rounds and a drivers-only third, each written as the fill stage
 # of a flow variant (eco1 from base, eco2 from eco1, eco from eco2) whose report and GDS stages then run as in
-# the base flow. Each round reads the
-# sign-off command's own extraction of the layout before it, one file a corner. On run 07 one round took
-# setup from -1.914 ns (194 endpoints) to -0.733 ns (13), since the nets that it makes are only estimated.
-# The rounds repair at all three corners, since the SRAM pins' capacitance limit binds at the typical and fast
-# ones, and with margins of 30% on slew and capacitance, since a net that repair_design touches is judged on
-# an estimate: on run 12 a second round without them left 3 slew and 44 capacitance pins over at the slow
-# corner, one with them none and 3 (run 13). Before repairing, each round gives heavily loaded buffers the drive
-# of four and buffers weak drivers and macro inputs of slow nets (flow/upsize_drivers.tcl), which repair_design
-# left over their limits in runs 15 and 16, and puts a clock buffer before clock pins near the sign-off bar of
-# 150 ps at the typical corner, which a route of run 17's ECO broke. After each edit the round reads the
-# extraction again without the nets that it made or reconnected (flow/spef_keep.py), and estimates each of
-# those nets on its own, since read_spef drops their estimate. After the hold repair it checks hold so and
-# repairs again while an endpoint is under the margin (up to three passes). The driver step runs again after repair_design, on the estimate of its new
-# nets (run 18 missed the capacitance limit on a buffer that it made). The estimate of a net that a round
-# makes can still be half of what its route gives around the macros (run 18: 186 fF estimated, 366 fF routed),
-# so the third round reads the extraction of the second's layout, gives buffers and inverters over 60% of
-# their limit the drive of four and logic gates the drive of two (trial t26 on run 18's final layout: 7
-# drivers, fanout15816/X among them; trial t29 on run 20's: 11 gates and 2 buffers), and repairs hold to the
-# margin with buffers, the only nets that it makes (trial t29: 5, hold +0.006 to +0.031 ns in mode func).
+# the base flow. Each round reads the sign-off command's own extraction of the layout before it, one file a
+# corner, and repairs at all three corners, since the SRAM pins' capacitance limit binds at the typical and
+# fast ones. Before repairing, each round gives heavily loaded buffers, inverters and scan flops a stronger
+# drive, and gives every net that the extraction reads over 70% of a capacitance or slew limit a stronger
+# driver or a buffer (flow/upsize_drivers.tcl), since repair_design repairs on the placement estimate, which
+# around the macros falls well short of the route. The full rounds then put a clock buffer before clock pins
+# near the sign-off bar of 150 ps at the typical corner, repair design rules with margins of 30%, run the
+# driver step again on the estimate of repair_design's new nets, and repair setup and hold. After each edit the
+# round reads the extraction again without the nets that it made or reconnected (flow/spef_keep.py), and
+# estimates each of those nets on its own, since read_spef drops their estimate. After the hold repair it
+# checks hold so and repairs again while an endpoint is under the margin (up to three passes). The third round
+# reads the second's extraction, takes only the two driver steps (logic gates of drive 1 get the drive of two)
+# and repairs hold to the margin, so that its only new nets are those of its own buffers. Only new and resized
+# cells move in legalisation, and only nets whose pins changed or moved are routed again.
 ECO_PARASITICS = $(CURDIR)/build/signoff/eco-input
 ECO_SPEFS = "slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef"
 

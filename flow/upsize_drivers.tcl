@@ -1,27 +1,13 @@
-# Stronger drivers for heavily loaded nets, sourced by the timing ECO before repair_design.
+# Stronger drivers and buffers for nets that the sign-off command's extraction reads near their limits, sourced
+# by the timing ECO (flow/eco.tcl). repair_design judges its violations on that extraction but repairs each net
+# on its placement estimate, which around the macros falls well short of the route, so these steps read the
+# extraction themselves.
 #
-# Run 15's final layout missed the capacitance limit (0.3 pF at the slow corner) on two sg13g2_buf_1 outputs,
-# place13258/X and place12505/X, each driving one load over about 790 um of wire around the east macros. The
-# net of the first carried 185 fF of wire on the base layout, 221 fF after ECO round 1 and 283 fF after round
-# 2: each round routes a touched net again, and the detour grew. repair_design, with a 30% margin, left
-# both (why was not found). This step reads the load that the extraction gives each buffer and inverter
-# output (slow corner) and gives every one loaded to more than 60% of its Liberty limit the drive of four,
-# whose limit is 1.2 pF. On run 15's layout after round 1 this takes 155 drivers (101 of drive 1), among
-# them both that missed: place12505/X at 264.5 fF and place13258/X at 249.2 fF; repair_design had left 62
-# outputs over 70% of their limit there.
-#
-# Only buffers and inverters of drive 1 and 2 are swapped: the drive of four keeps the function, so only the
-# load on the net upstream changes, and repair_design and timing repair run after this step. Scan flops of
-# drive 1 get the drive of two, whose clock pin loads the tree as much: registers at the macro pins drive
-# nets across the rows that no other step takes (run 19: 286.8 fF of 300 at a BIST read-back register; trial
-# t28 swapped 84 on run 18's layout and left every output under 83% of its limit).
-
-#
-# With logic set (the drivers-only round), logic gates of drive 1 that have a drive of two in the library get
-# it on the same rule. repair_design judges a net on its placement estimate, which around the macros can be
-# half of the route: run 20's final layout left a sg13g2_mux2_1 of the BIST read-back, _41386_/X, at 241 fF
-# of 300 (80.4%), whose net the placement estimate gave 132 fF. Trial t29 on that layout swapped 11 gates,
-# it among them (10 mux2, 1 nand2), and two buffers.
+# fdps_upsize_drivers: every buffer or inverter of drive 1 or 2 whose extracted load is over 60% of its Liberty
+# limit at the slow corner gets the drive of four (limit 1.2 pF), and every scan flop of drive 1 the drive of
+# two (limit 600 fF, the same clock pin load). The function is kept, so only the load on the net upstream
+# changes; repair_design and timing repair run after it. With logic set (the drivers-only round), logic gates of
+# drive 1 that have a drive of two in the library get it on the same rule.
 proc fdps_upsize_drivers {corner {logic 0}} {
   # Liberty limits at the slow corner, pF (sg13g2_stdcell_slow_1p08V_125C)
   set swaps {
@@ -98,76 +84,97 @@ proc fdps_upsize_drivers {corner {logic 0}} {
   return $swapped
 }
 
-# A buffer at each weak driver of a long net, and before each macro input at the end of one, sourced by the
-# timing ECO after the step above.
-#
-# The base layout of runs 15 and 16 (the same layout) has sg13g2_o21ai_1 gates in the band that drive address
-# registers by the macros over about 500 um: 0.19 to 0.23 pF extracted, slew 3.4 to 4.1 ns against 2.507 at
-# the slow corner. In ECO round 1 repair_design buffered such nets with a repeater by the loads (_56679_ at
-# 1524, 576 um drove wire15395 at 1681, 308, slew 3.20 ns), so the gate still drove most of the wire; why it
-# placed them there was not found. After both rounds run 16 kept 6 pins over: four on two such nets (2.571 ns
-# at worst) and two SRAM data inputs at the end of 0.14 to 0.26 pF of wire (B_DIN[17] of bank 3 set 0, 0.622
-# ns against the macro's 0.595). This step reads the slew that the extraction gives each pin at the slow
-# corner. Where a pin is over 80% of its limit, a sg13g2_buf_4 goes at the driver of its net if that driver
-# is a logic gate, so that the gate drives only a stub, and otherwise, for a macro input, just before the
-# input, so that the long wire ends on a cell input, whose limit is 2.507 ns. Buffers and inverters of drive
-# 1 and 2 are left to the step above. Repair runs after this step.
-proc fdps_buffer_slow_drivers {corner} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_count 200000 -scenes $corner -digits 4
-  set report [sta::redirect_string_end]
+# fdps_buffer_slow_drivers: a stronger driver or a buffer for every signal net that the extraction reads over
+# SHARE of a limit at the slow corner, after the step above, in every round: each output over SHARE of its
+# capacitance limit, and each pin over SHARE of its slew limit. The driver of such a net, if it is a buffer or
+# inverter below drive 16, gets the next drive (4, 8, 16); if it is a logic gate, a register or a buffer of
+# drive 16, a sg13g2_buf_4 goes right after it, so that it drives only a stub and the buffer the wire. A macro
+# input over SHARE of its slew limit gets a sg13g2_buf_4 just before it, so that the long wire ends on a cell
+# input. SHARE lies under the target of 80%, since routing a net again in a later round can add to its load.
+# Clock nets and nets driven by a port or a macro are left alone.
+proc fdps_buffer_slow_drivers {corner share} {
+  set stronger {
+    sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
+  }
   set after_driver [dict create]
+  set resize [dict create]
   set before_load [dict create]
   set listed 0
-  foreach line [split $report "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line]
-        || [string match "---*" $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)(\s+\((VIOLATED|MET)\))?$} $line -> pin limit slew slack]} {
-      utl::error FLW 983 "buffer_slow_drivers: unparsed line of report_check_types: '$line'"
-    }
-    incr listed
-    set last_slack $slack
-    if {[string first "/" $pin] < 0 || $limit <= 0 || $slew <= 0.8 * $limit} {
-      continue
-    }
-    set sta_pin [sta::find_pin $pin]
-    if {$sta_pin eq "NULL" || $sta_pin eq ""} {
-      utl::error FLW 984 "buffer_slow_drivers: no pin $pin"
-    }
-    set sta_net [get_nets -of_objects $sta_pin]
-    set db_net [sta::sta_to_db_net $sta_net]
-    if {[$db_net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$db_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+  foreach {check quantity floor} {-max_slew slew 0.6 -max_capacitance capacitance 0.3} {
+    sta::redirect_string_begin
+    report_check_types $check -max_count 200000 -scenes $corner -digits 4
+    set report [sta::redirect_string_end]
+    set read 0
+    set last_slack -1
+    foreach line [split $report "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || [string match "max slew*" $line] || [string match "max capacitance*" $line]
+          || [string match "Pin *" $line] || [string match "---*" $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)(\s+\((VIOLATED|MET)\))?$} $line -> pin limit value slack]} {
+        utl::error FLW 983 "buffer_slow_drivers: unparsed line of report_check_types: '$line'"
+      }
+      incr read
+      set last_slack $slack
+      if {[string first "/" $pin] < 0 || $limit <= 0 || $value <= $share * $limit} {
+        continue
+      }
+      set sta_pin [sta::find_pin $pin]
+      if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+        utl::error FLW 984 "buffer_slow_drivers: no pin $pin"
+      }
+      set sta_net [get_nets -of_objects $sta_pin]
+      set db_net [sta::sta_to_db_net $sta_net]
+      if {[$db_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        # driven by a port of the block
+        continue
+      }
+      set driver_inst [$driver getInst]
+      set why "$pin $quantity $value against $limit"
+      set load_inst [sta::sta_to_db_inst [$sta_pin instance]]
+      if {[get_property $sta_pin direction] eq "input" && [$load_inst isBlock]} {
+        dict set before_load $pin [list $sta_pin $load_inst $why]
+        continue
+      }
+      if {[$driver_inst isBlock] || [$driver_inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        continue
+      }
+      set master [[$driver_inst getMaster] getName]
+      if {[dict exists $stronger $master]} {
+        set driver_pin [sta::find_pin [$driver getName]]
+        if {$driver_pin eq "NULL" || $driver_pin eq ""} {
+          utl::error FLW 904 "buffer_slow_drivers: no pin [$driver getName]"
+        }
+        dict set resize [$driver_inst getName] [list [$driver_pin instance] $master [dict get $stronger $master] $why]
+      } else {
+        dict set after_driver [$db_net getName] [list $sta_net $driver_inst $why]
       }
     }
-    if {$driver eq ""} {
-      # driven by a port of the block
-      continue
+    if {$read == 0 || $last_slack <= $floor} {
+      utl::error FLW 985 "buffer_slow_drivers: the $quantity report ends short of a slack of $floor"
     }
-    set driver_inst [$driver getInst]
-    set driver_master [[$driver_inst getMaster] getName]
-    set weak_logic [expr {![regexp {^sg13g2_(buf|inv)_} $driver_master] && ![$driver_inst isBlock]}]
-    set load_inst [sta::sta_to_db_inst [$sta_pin instance]]
-    if {$weak_logic} {
-      dict set after_driver [$db_net getName] [list $sta_net $driver_inst "$pin $slew ns against $limit"]
-    } elseif {[get_property $sta_pin direction] eq "input" && [$load_inst isBlock]} {
-      dict set before_load $pin [list $sta_pin $load_inst "$slew ns against $limit"]
-    }
-  }
-  if {$listed == 0 || $last_slack <= 0.6} {
-    utl::error FLW 985 "buffer_slow_drivers: the report ends short of a slack of 0.6 ns"
+    incr listed $read
   }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
+  dict for {name entry} $resize {
+    lassign $entry sta_inst weak master why
+    utl::info FLW 905 "buffer_slow_drivers: $name ($weak), $why: $master"
+    replace_cell $sta_inst $master
+    incr count
+  }
   dict for {name entry} $after_driver {
     lassign $entry sta_net inst why
     set box [$inst getBBox]
@@ -184,25 +191,19 @@ proc fdps_buffer_slow_drivers {corner} {
     set box [$db_iterm getBBox]
     set x [expr {double([$box xMin]) / $dbu}]
     set y [expr {double([$box yMin]) / $dbu}]
-    utl::info FLW 988 "buffer_slow_drivers: $pin, $why: sg13g2_buf_4 before it at ($x, $y)"
+    utl::info FLW 988 "buffer_slow_drivers: $why: sg13g2_buf_4 before it at ($x, $y)"
     insert_buffer -load_pins $sta_pin -buffer_cell sg13g2_buf_4 -location [list $x $y] -buffer_name fdps_slew \
       -net_name fdps_slew_net
     incr count
   }
-  utl::info FLW 987 "buffer_slow_drivers: $listed pins read at $corner; $count buffers inserted."
+  utl::info FLW 987 "buffer_slow_drivers: $listed pins read at $corner over [expr {round($share * 100)}]% of a limit;\
+    [dict size $resize] drivers resized, [expr {$count - [dict size $resize]}] buffers inserted."
   return $count
 }
 
-# A clock buffer next to clock pins whose slew is near the sign-off bar, sourced by the timing ECO after the
-# steps above.
-#
-# The sign-off command holds every clock pin to 150 ps of slew at the typical corner. The tree of runs 15 to 17
-# (the same base layout) hangs two BIST read-back registers of bank pair 2, bist_b_data[27] and [28], on
-# clknet_6_63_0_clk_core_regs, a net of about 760 um from a sg13g2_buf_16 at (1499, 1026) to three leaf
-# buffers and the two registers at x = 1641 to 1843 um. Their clock pins read 138.9 ps on the base layout.
-# Each ECO round routes again every net of a resized cell, clock nets too, and the route that the net then gets
-# decides the slew: 124.9 ps in run 16 and 151.7 ps in a trial of run 17's ECO, over the bar. This step
-# reads the slew that the extraction gives each clock pin of a register, clock gate or macro at the typical
+# fdps_buffer_slow_clock_pins: the sign-off command holds every clock pin to 150 ps of slew at the typical
+# corner, and each ECO round routes the clock nets of resized cells again, so the route decides that slew. This
+# step reads the slew that the extraction gives each clock pin of a register, clock gate or macro at the typical
 # corner. Where it is over 80% of the bar, the pins of that net go behind a new sg13g2_buf_8 at their centre,
 # at most 8 to a buffer (the Liberty fanout limit), so that the long net ends on a buffer input. The buffer
 # delays those registers' clock by about one buffer; timing repair runs after this step.
