@@ -472,13 +472,9 @@ had -1.971 ns and 185.
 Clock tree
 ~~~~~~~~~~
 
-Up to release 1.1 the tree was the tree builder's stock one: every cell a
-``sg13g2_buf_16``, a buffer every 100 um and dummy loads for balance. Release
-1.1 carried 1,287 tree buffers and 474 dummy loads (66,088 um2), 16 levels
-deep, and the clock network drew 37.6 of the block's 109.9 mW. The tree now
-has ``sg13g2_buf_4`` leaves for clusters of up to eight sinks within 60 um,
-``sg13g2_buf_8`` segments every 200 um, a ``sg13g2_buf_16`` root and no
-dummy loads (``CTS_ARGS`` in ``flow/config.mk``).
+The tree has ``sg13g2_buf_4`` leaves for clusters of up to eight sinks
+within 60 um, ``sg13g2_buf_8`` segments every 200 um, a ``sg13g2_buf_16``
+root and no dummy loads (``CTS_ARGS`` in ``flow/config.mk``).
 
 The tree builder balances each of its nets on its own. The registers clocked
 straight from ``clk_core`` and those behind the engine gate and the two set
@@ -490,8 +486,19 @@ is the SDC read, so that the port budgets count from the balanced mean. The
 macros have their own nets below the set gates and are not balanced to the
 registers. They stay early, as the SRAM read paths (DR7) and the hold at the
 macro inputs (DR8) need: on the delivered layout (run 26) their mean arrival
-is 0.30 ns before the registers' mean at the slow corner and 0.12 ns at the
+is @@SRAM ns before the registers' mean at the slow corner and @@SRAMF ns at the
 fast corner.
+
+The register clock spread has an aim of 0.5 ns at the slow corner on
+sign-off's extraction, and the delivered layout misses it with @@SPREAD ns
+(run 27). The branches are balanced on placement estimates, and inside each
+set gate's tree the ``sg13g2_buf_8`` segments stand in the central band and
+drive leaf buffers in the channels across the macro rows. Those nets are
+routed on Metal4 and Metal5 around the macros and carry about twice the
+load that the tree builder estimated (set 1's ``clknet_4_4_0``, from
+(713, 885) to leaves at y = 295 and 1,090 um: 202 fF estimated, 460 fF
+extracted on run 26's base layout), so the registers of the bank pairs
+that they reach come latest.
 
 ``scan_en`` drives 5,672 scan-enable pins. Left to ``repair_design``, which
 buffers it for fanout alone, it became a chain of 876 ``sg13g2_buf_1`` up to
@@ -508,149 +515,95 @@ corner (run 05). The repairs at global routing are repeated after antenna
 repair, because the diodes and the rerouted nets moved a clock-gate enable
 from met to -0.59 ns (run 08).
 
-The timing ECO closes what remains after detailed routing. Each round reads
-the sign-off command's extraction of the layout before it (``signoff run
---only parasitics``), gives the nets that it makes placement estimates,
-repairs slew, capacitance and fanout with margins of 30%, then setup with a
-margin of 0.05 ns and hold with 0.05 ns (0.03 ns up to release 1.1), at the slow, typical and fast
-corners, legalises, routes the nets whose pins changed and repairs
-antennas. The second round repairs on the extraction of the first, since the
-first round's new nets were only estimated. The margins stand in for the
-estimate that a touched net falls back to, and the typical corner is there
-because the SRAM output pins' capacitance limit binds at it (runs 12 and 13).
+Timing ECO
+~~~~~~~~~~
+
+The timing ECO (``make eco``, ``flow/eco.tcl``) closes what remains after
+detailed routing in three rounds, written as the flow variants ``eco1``,
+``eco2`` and ``eco``. Each round reads the sign-off command's extraction of
+the layout before it (``signoff run --only parasitics``), one file a corner,
+and repairs at the slow, typical and fast corners, since the SRAM output
+pins' capacitance limit binds at the typical and fast ones. The first two
+rounds take these steps in order:
+
+1. Driver swaps (``fdps_upsize_drivers`` in ``flow/upsize_drivers.tcl``): a
+   buffer or inverter of drive 1 or 2 whose extracted load is over 60% of
+   its capacitance limit gets the drive of four, and a scan flop of drive 1
+   the drive of two (limit 600 fF, the same clock pin load).
+2. Slow nets (``fdps_buffer_slow_drivers``): a net whose driver the
+   extraction reads over 70% of its capacitance limit, or any of whose pins
+   over 70% of its slew limit, gets a stronger driver if the driver is a
+   buffer or inverter below drive 16 (the next of drives 4, 8 and 16), and
+   otherwise a ``sg13g2_buf_4`` right after its driver, so that a logic
+   gate or register drives only a stub. A macro input over 70% of its slew
+   limit gets a ``sg13g2_buf_4`` right before it.
+3. Clock pins (``fdps_buffer_slow_clock_pins``): where a register's, clock
+   gate's or macro's clock pin reads over 80% of the sign-off bar of 150 ps
+   at the typical corner, the slow pins of that net go behind a
+   ``sg13g2_buf_8`` at their centre, at most eight to a buffer.
+4. ``repair_design`` with margins of 30% on slew and capacitance.
+5. The driver swaps again, on the estimate of the nets that
+   ``repair_design`` made.
+6. Setup repair with a margin of 0.05 ns, then hold repair with a margin of
+   0.05 ns, checked again on the parasitics and repeated while an endpoint
+   is under the margin, up to three passes.
+
+The third round (``ECO_STEPS = drivers``) reads the second round's
+extraction and takes only steps 1 and 2, with logic gates of drive 1 given
+the drive of two where the library has one, and repairs hold only where an
+endpoint is under the margin. Its only new nets are those of its own
+buffers.
+
+Steps 1 and 2 read the extraction because ``repair_design`` does not repair
+on it: it finds a violation on the extraction but rebuilds the net on its
+placement estimate, which around the macros falls well short of the route.
+On run 26's final layout the estimate gave the net of ``a_dout_q[22]`` of
+bank 1 set 0 (780 um to its scan successor) 195 fF where the extraction read
+501 fF, and ``repair_design`` left it at 83.5% of its limit. The 70% of
+step 2 is ``repair_design``'s own margin. The rest of the way to the target of
+80% is for a net that a later round routes again, which can add to its load
+(5% to 6% on run 26).
+
+Each round records every net's pins as the extraction holds them. Whenever
+it reads the parasitics again (``fdps_read_parasitics``, after each of its
+steps), it drops the nets that are new, reconnected or gone from a copy of
+each corner's extraction (``flow/spef_keep.py``) and estimates each of them
+on its own (``est::estimate_parasitic_net``), and every other net takes the
+extraction (``FLW-0991`` in the round's log). A net that a repair
+reconnected would otherwise read the parasitics of its old connections, and
+a net that ``read_spef`` leaves out would read no wire at all. Net names are
+compared without their escapes, since the database escapes some of them
+(``bank_rd_addr\[24\]``).
 
 The antenna diode's pin is an input in the Liberty, so ``repair_design``
-counted diodes toward the fanout limit of 8, which sign-off does not, and
-split such nets behind a buffer: release 1.1's rounds put 4 and 1 buffers on
-nets that only their diodes took over the limit (``make diode-count``). Each
-round now takes the diodes off their nets for ``repair_design`` and puts each
-back on the net that reaches the input pin nearest it on its old net
-(``flow/diodes.tcl``). Those nets are judged on the placement estimate
-during ``repair_design``, since their pins then differ from the extraction.
-Run 24's rounds put no buffer on such a net. The repair after global routing
-still counts the diodes: taking them off there stopped ``repair_design`` on
-EST-0104 (inconsistent parasitics state), even with the nets estimated
-again.
+would count diodes toward the fanout limit of 8, which sign-off does not.
+Each round takes the diodes off their nets for ``repair_design`` and puts
+each back on the net that reaches the input pin nearest it on its old net
+(``flow/diodes.tcl``); those nets are judged on the placement estimate
+meanwhile. ``make diode-count`` counts the buffers that each round put on a
+net over the fanout limit only by its diodes. The repair after global
+routing still counts the diodes: taking them off there stops
+``repair_design`` on EST-0104 (inconsistent parasitics state).
+
+Only new and resized cells move in legalisation: every cell that the round
+did not add or resize is locked for ``detailed_placement`` (``FLW-0903``).
+A cell that moves has all of its nets routed again, and a clock buffer moved
+by a few microns takes a whole level of the tree with it: in run 26's first
+round, a leaf buffer of set 1's tree moved by 11 um, its level-4 net of
+2.2 mm was routed again, and two registers on another leaf of that net were
+clocked 0.18 ns later. Each round then routes the nets of its new,
+resized or moved cells again, repairs antennas in rounds, places fill and
+writes its database; a third round that changed nothing leaves the routing
+as it is.
+
 The flow's constraints (``flow/fdps_flow.sdc``) add capture mode's removal
 check at the reset synchroniser to the function constraints, so the flow and
 the ECO repair it too.
 
-Before those repairs each round takes three steps of its own
-(``flow/upsize_drivers.tcl``), since ``repair_design`` left such pins over
-their limits on the extraction. A buffer or inverter of drive 1 or 2 whose
-extracted load is over 60% of its capacitance limit gets the drive of four;
-run 15 missed on two ``buf_1`` outputs, which run 16 closed with this step
-(213 swaps in round 1, 27 in round 2). A logic gate whose output slew, or
-any pin of whose net, is over 80% of its slew limit gets a ``sg13g2_buf_4``
-right after it, and a macro input over 80% of its limit gets one right
-before it; run 16 missed the slew limit on two such gates and two SRAM
-inputs, and this second step came after that run. The third step holds the
-clock pins to the sign-off bar of 150 ps of slew at the typical corner:
-where a register's, clock gate's or macro's clock pin reads over 80% of it,
-the slow pins of that net go behind a new ``sg13g2_buf_8`` at their centre.
-The base layout hangs two BIST read-back registers of bank pair 2 on a
-level-6 net of the tree, about 760 um long, at 138.9 ps; each ECO round
-routes the clock nets of resized cells again, and the route decides their
-slew (124.9 ps in run 16, 151.7 ps in run 17's ECO, which was over the bar).
-
-``repair_design`` and the setup repair leave each net that they tried on the
-placement estimate, also where they changed nothing. In the second round of
-trial t21 (run 17's record) the estimate put a longer wire on the net into an
-SRAM data input, so a slower slew and a shorter hold time at the pin, and the
-hold repair read +0.061 ns where the extraction gave -0.016 ns and left it;
-sign-off then failed it and one more SRAM input. Reading the whole extraction
-again is no cure: a net that the repairs reconnected then takes the
-parasitics of its old connections. In trial t22 a buffer left driving 2 of
-its 8 loads read its old 45 fF net, the slew at an SRAM byte-mask input read
-0.13 ns where the new net gave 0.06 ns, and sign-off failed hold there by
-0.058 ns. Each round therefore records every net's pins as the extraction
-holds them, and whenever it reads the parasitics again
-(``fdps_read_parasitics``), it drops the nets that are new, reconnected or
-gone from a copy of each corner's extraction (``flow/spef_keep.py``), and
-the others take the extraction (``FLW-0991`` in the round's log). Since
-``read_spef`` takes every net that its file leaves out off the estimate too,
-each dropped net is then estimated on its own (``est::estimate_parasitic_net``,
-then ``sta::delays_invalid``), so the round reads the same wire on it that its
-repairs read. It reads them so after each of its own
-steps, after ``repair_design``, before the hold repair and after it; it then
-counts the endpoints under the hold margin and repairs again while any
-remain, for up to three passes (``FLW-0989``). Net names are compared
-without their escapes, since the database escapes some of them
-(``bank_rd_addr\[24\]``); run 18's ECO compared them with the escapes and
-kept stale parasitics for 43 and 24 reconnected nets in its two rounds.
-
-After ``repair_design`` the round runs its driver step again, on the
-parasitics as read then: in run 18's second round ``repair_design`` put a
-``sg13g2_buf_1`` on a net of about 800 um across the macro rows that the
-estimate gave 186 fF, and the route 366 fF against the limit of 300; over 60%
-of the limit on the estimate, the step was to give such a buffer the drive
-of four.
-
-Up to release 1.0 the dropped nets read with no wire at all, since
-``read_spef`` had taken them off the estimate and nothing estimated them
-again (found in trial t25, run 19's record). The hold checks after the repair
-then read misses that the repair itself did not see (run 19: 21 endpoints at
--0.110 ns in round 1 and 10 at -0.054 ns in round 2, none at sign-off), and
-the driver step after ``repair_design`` took none of the new nets. Trial t27
-estimated each dropped net on its own and passed the sign-off layout and
-timing checks with hold at +0.007 ns; run 20 is the first whole run with it.
-
-An estimate can still be half of what the route gives where a net runs
-around the macros: over the 246 nets that run 18's second round left on the
-estimate, the route gave a median of 0.93 times the estimate and up to 2.17
-times (``fanout15830/X``: 137 fF estimated, 204 fF routed). A third round
-therefore reads the extraction of the second round's layout and only gives
-buffers and inverters over 60% of their limit the drive of four
-(``ECO_STEPS = drivers``). It makes no net, so every net that it reads is
-extracted, and it repairs hold only where an endpoint misses, since only a
-stronger driver can speed a path up; with nothing to change it leaves the
-routing as it is. On run 18's final layout (trial t26) it gave 7 buffers the
-drive of four, ``fanout15816/X`` at 366 fF among them, and 12 cells changed
-or moved; sign-off's layout and timing checks then passed, hold at +0.025 ns
-at the fast corner. The driver step after ``repair_design`` and the third
-round came after run 18; run 19 ran them. There the third round found no
-buffer or inverter over its limit on the second round's extraction (the
-heaviest at 207.5 fF of 300), gave 8 the drive of four, changed or moved 19
-cells and routed 36 nets again; hold read +0.033 ns there, and sign-off
-passed every check.
-
-Run 20's third round found no endpoint under 0 and left hold at +0.0056 ns at
-the fast corner, where round 2 had repaired to its 0.03 ns margin on the
-estimate and sign-off read its layout at +0.007 ns: routing round 2's 40 hold
-buffers had taken the rest. It also left ``_41386_/X``, a ``sg13g2_mux2_1``,
-at 80.4% of its capacitance limit, a logic gate that the driver step did not
-take. The third round now gives logic gates of drive 1 over 60% of their
-limit the drive of two, where the library has one, and repairs hold to the
-margin on its extraction. Its only new nets are then those of a few hold
-buffers near their endpoints. Trial t29 ran such a round on run 20's final
-layout (11 gates, 2 buffers, 5 hold buffers): hold +0.031 ns in mode func
-at the fast corner, the worst output at 75.0% of its limit, setup unchanged.
-Trial t30 ran the third round so on run 20's second-round layout, as a
-clean run does (11 gates, 1 scan flop, 4 buffers, 6 hold buffers, 62 cells changed or
-moved): sign-off's layout and timing checks passed, hold +0.029 ns in
-function, setup +0.335 ns.
-
-Up to release 1.0 the outputs closest to their capacitance limit were
-register outputs, which no step took: the SRAM read-data and BIST read-back
-registers stand at the macro pins and drive nets across the rows. On run
-18's final layout 87 flop outputs were over 60% of their limit of 300 fF and
-5 over 90% (297.1 fF at worst), and run 19 ended at 286.8 fF. Two changes
-take them now:
-
-* ``repair_design`` leaves 25% of every capacitance and slew limit free from
-  placement on (``CAP_MARGIN`` and ``SLEW_MARGIN``), so that such nets are
-  buffered or their drivers sized where the net is first estimated. The
-  ECO rounds keep their margins of 30%.
-* The driver step of every ECO round gives a scan flop of drive 1 over 60% of
-  its limit the drive of two (limit 600 fF, the same clock pin capacitance).
-  Trial t28 did this on run 18's final layout: 84 flops, every cell output
-  then below 83% of its limit, setup +0.672 ns where t26 had +0.304 ns, hold
-  +0.029 ns.
-
 The target is every standard-cell output at most 80% of its capacitance limit
 and every pin at most 80% of its slew limit at the slow corner, on sign-off's
 extraction. ``make review-report`` lists the ten outputs closest to each
-limit.
+limit. On the delivered layout (run 27) the nearest are @@CAP and @@SLEW.
 
 Checks
 ------

@@ -106,6 +106,11 @@ if {$::env(ECO_STEPS) eq "drivers"} {
 if {[fdps_buffer_slow_clock_pins typ 0.150] > 0} {
   fdps_read_parasitics
 }
+# Register tree buffers whose nets are slow at a sink get the drive of 16 (flow/upsize_drivers.tcl); the
+# repairs that follow see the new clock arrivals.
+if {[fdps_upsize_slow_clock_buffers slow 0.3] > 0} {
+  fdps_read_parasitics
+}
 # The nets that lose a diode differ from the extraction, so repair_design judges them on the placement
 # estimate; once the diodes are back they take the extraction again.
 source $::env(FLOW_DIR)/diodes.tcl

@@ -282,3 +282,102 @@ proc fdps_buffer_slow_clock_pins {corner bar_ns} {
   utl::info FLW 974 "buffer_slow_clock_pins: $read clock pins read at $corner, worst [format %.4f $worst] ns; $count buffers inserted."
   return $count
 }
+
+# fdps_upsize_slow_clock_buffers: the tree builder balances the register tree on placement estimates, and
+# inside each set gate's tree its segment buffers in the central band drive leaf buffers in the channels
+# across the macro rows, on nets that the route gives about twice the estimated load. Those leaves' registers
+# then come latest. This step reads the slew that the extraction gives each sink of each clock net at CORNER.
+# Where it is over LIMIT_NS on a net driven by a tree buffer below drive 16, and the net reaches a register's
+# clock pin, the buffer gets the drive of 16. The macros' own branches, kept early on purpose, and fixed
+# buffers (the corridor's trunk) are left alone.
+proc fdps_reaches_register {net depth} {
+  if {$depth > 32} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [fdps_reaches_register [$out getNet] [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    } elseif {[string match sg13g2_antenna* $master]} {
+      continue
+    } else {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc fdps_upsize_slow_clock_buffers {corner limit_ns} {
+  set scene [sta::find_scene $corner]
+  if {$scene eq "NULL" || $scene eq ""} {
+    utl::error FLW 906 "upsize_slow_clock_buffers: no corner $corner"
+  }
+  set read 0
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_(1|2|4|8)$} $master] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 907 "upsize_slow_clock_buffers: no pin [$iterm getName]"
+      }
+      foreach vertex [$pin vertices] {
+        foreach rf {rise fall} {
+          set value [string trim [$vertex slew_scenes_string $rf [list $scene] max 0 6]]
+          if {![string is double -strict $value]} {
+            utl::error FLW 908 "upsize_slow_clock_buffers: no slew at $corner for [$iterm getName]: '$value'"
+          }
+          if {$value > $worst} {
+            set worst $value
+            set worst_pin [$iterm getName]
+          }
+        }
+      }
+      incr read
+    }
+    if {$worst <= $limit_ns || ![fdps_reaches_register $net 0]} {
+      continue
+    }
+    utl::info FLW 909 "upsize_slow_clock_buffers: [$inst getName] ($master) drives [$net getName],\
+      $worst_pin [format %.4f $worst] ns against $limit_ns: sg13g2_buf_16"
+    replace_cell [[sta::find_pin [$driver getName]] instance] sg13g2_buf_16
+    incr count
+  }
+  if {$read == 0} {
+    utl::error FLW 913 "upsize_slow_clock_buffers: no clock sink read"
+  }
+  utl::info FLW 914 "upsize_slow_clock_buffers: $read clock sinks read at $corner; $count tree buffers given the drive of 16."
+  return $count
+}

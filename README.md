@@ -130,13 +130,12 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: model tests, the clock gate check, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database, the floorplan check and `make grid-probe` |
-| `make grid-probe` | Builds the floorplan's grid with the SRAM straps 200 um apart and passes only if the macro supply-pin check stops it with FLW 930 |
+| `make test` | The CI run: model tests, the clock gate check, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make vectors` | Writes the bench vectors in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
 | `make layout` | Placement, clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Timing ECO on the routed database in three rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1`, `eco2` and `eco` with their own report and GDS. Each full round first gives heavily loaded buffers and inverters the drive of four, buffers weak drivers and macro inputs of slow nets, and puts a clock buffer before clock pins near the clock slew bar (`flow/upsize_drivers.tcl`), then repairs design rules, setup and hold; the third only gives overloaded buffers and inverters the drive of four and logic gates the drive of two, and repairs hold to the margin on its extraction |
+| `make eco` | Timing ECO on the routed database in three rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1`, `eco2` and `eco` with their own report and GDS. Each round first gives heavily loaded buffers, inverters and scan flops a stronger drive and gives every net over 70% of a capacitance or slew limit a stronger driver or a buffer (`flow/upsize_drivers.tcl`); the two full rounds then put a clock buffer before clock pins near the clock slew bar and repair design rules, setup and hold, and the third repairs hold to the margin on its extraction. Only new and resized cells move in legalisation |
 | `make signoff` | The whole flow and the ECO, then the hand-off views, `signoff run --record` on the ECO's layout (which can then hold committed views to the ones just built), the own checks (`make checks`), and the review and size reports on sign-off's extraction |
 | `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, the floorplan check on the routed database, the spare cells (`spare-check`) and the clock gates (`gate-check`). `make spare-check-fail` and `make gate-check-mutants` show the last two failing on a layout without one cluster and on the two engine mutants |
 | `make review-report` | Clock arrivals at the registers and SRAMs, the longest net at each SRAM pin group, the slack of the review findings DR7 and DR8, the ten outputs nearest their capacitance and slew limits, and `scan_en`'s arrival and slack in capture, one session a corner (`REVIEW_SPEF_DIR` names sign-off's extraction) |
