@@ -270,3 +270,23 @@ without fill.
      - 0 (sign-off)
      - 739,700
      - ``26_release_1_3.rst``
+   * - 27
+     - 1871c07
+     - ECO only, on run 26's base layout: slow-net step at 70% of capacitance and slew in every round, legalisation with unchanged cells locked: **SIGNOFF FAIL**, 29 checks pass, ``rebuilt`` failed against release 1.3's views only; both 80% misses closed (61.6%, 69.5%), register spread 0.738 ns
+     - +0.333 (sign-off)
+     - 0 (sign-off)
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 739,930
+     - ``27_eco_margin_and_lock.rst``
+   * - 28
+     - 0eeaa36
+     - release 1.4: ECO only, on run 26's base layout, run 27's flow and the slow-tree-net step: **SIGNOFF FAIL**, 29 checks pass, ``rebuilt`` failed against release 1.3's views only; views committed at 90e480a; **SIGNOFF PASS**, 31 checks, under ``--release`` at 90e480a
+     - +0.316 (sign-off)
+     - 0 (sign-off)
+     - +0.047 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 739,985
+     - ``28_release_1_4.rst``
