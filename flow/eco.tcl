@@ -106,7 +106,7 @@ if {$::env(ECO_STEPS) eq "drivers"} {
 if {[fdps_buffer_slow_clock_pins typ 0.150] > 0} {
   fdps_read_parasitics
 }
-# Register tree buffers whose nets are slow at a sink get the drive of 16 (flow/upsize_drivers.tcl); the
+# Tree buffers whose nets are slow at a sink get the drive of 16 (flow/upsize_drivers.tcl); the
 # repairs that follow see the new clock arrivals.
 if {[fdps_upsize_slow_clock_buffers slow 0.3] > 0} {
   fdps_read_parasitics

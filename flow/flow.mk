@@ -58,8 +58,8 @@ layout: place
 # drive, and gives every net that the extraction reads over 70% of a capacitance or slew limit a stronger
 # driver or a buffer (flow/upsize_drivers.tcl), since repair_design repairs on the placement estimate, which
 # around the macros falls well short of the route. The full rounds then put a clock buffer before clock pins
-# near the sign-off bar of 150 ps at the typical corner, give register tree buffers whose nets read over 0.3
-# ns of slew at a sink the drive of 16, repair design rules with margins of 30%, run the
+# near the sign-off bar of 150 ps at the typical corner, give tree buffers whose nets read over 0.3 ns of
+# slew at a sink the drive of 16, repair design rules with margins of 30%, run the
 # driver step again on the estimate of repair_design's new nets, and repair setup and hold. After each edit the
 # round reads the extraction again without the nets that it made or reconnected (flow/spef_keep.py), and
 # estimates each of those nets on its own, since read_spef drops their estimate. After the hold repair it

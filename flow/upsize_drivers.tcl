@@ -283,41 +283,12 @@ proc fdps_buffer_slow_clock_pins {corner bar_ns} {
   return $count
 }
 
-# fdps_upsize_slow_clock_buffers: the tree builder balances the register tree on placement estimates, and
-# inside each set gate's tree its segment buffers in the central band drive leaf buffers in the channels
-# across the macro rows, on nets that the route gives about twice the estimated load. Those leaves' registers
-# then come latest. This step reads the slew that the extraction gives each sink of each clock net at CORNER.
-# Where it is over LIMIT_NS on a net driven by a tree buffer below drive 16, and the net reaches a register's
-# clock pin, the buffer gets the drive of 16. The macros' own branches, kept early on purpose, and fixed
-# buffers (the corridor's trunk) are left alone.
-proc fdps_reaches_register {net depth} {
-  if {$depth > 32} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[$inst isBlock]} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [fdps_reaches_register [$out getNet] [expr {$depth + 1}]]} {
-          return 1
-        }
-      }
-    } elseif {[string match sg13g2_antenna* $master]} {
-      continue
-    } else {
-      return 1
-    }
-  }
-  return 0
-}
-
+# fdps_upsize_slow_clock_buffers: the tree builder balances the tree on placement estimates, and inside each set
+# gate's trees the segment buffers in the central band drive leaf buffers in the channels across the macro
+# rows, on nets that the route gives about twice the estimated load. The registers and SRAMs on those leaves
+# then come late. This step reads the slew that the extraction gives each sink of each clock net at CORNER.
+# Where it is over LIMIT_NS on a net driven by a tree buffer below drive 16, the buffer gets the drive of 16.
+# Fixed buffers (the corridor's trunk) are left alone.
 proc fdps_upsize_slow_clock_buffers {corner limit_ns} {
   set scene [sta::find_scene $corner]
   if {$scene eq "NULL" || $scene eq ""} {
@@ -367,7 +338,7 @@ proc fdps_upsize_slow_clock_buffers {corner limit_ns} {
       }
       incr read
     }
-    if {$worst <= $limit_ns || ![fdps_reaches_register $net 0]} {
+    if {$worst <= $limit_ns} {
       continue
     }
     utl::info FLW 909 "upsize_slow_clock_buffers: [$inst getName] ($master) drives [$net getName],\
