@@ -270,7 +270,7 @@ corner (README and run 20's record).
        run 26 (83.5% capacitance at a drive-2 register, 81.6% slew), since
        ``repair_design`` repairs on the estimate; every ECO round now
        buffers or strengthens each net over 70% of a limit on the
-       extraction. Run 28: at most 62.6% capacitance and 68.1% slew.
+       extraction. Run 29: at most 60.9% capacitance and 68.2% slew.
    * - P4
      - The worst setup path (+0.165 ns in run 19) was not traced.
      - medium
@@ -340,10 +340,10 @@ corner (README and run 20's record).
        channel registers' routed clock nets come out slower. The SRAMs are
        0.25 ns before the register mean at the slow corner (0.31 ns), DR7
        +1.003 and +1.993 ns, DR8 +0.053 ns fast, clock pins at most 72.2 ps
-       at the typical corner (108.2 ps), port skew 0.19 ns. Run 28 (release 1.4): the ECO
+       at the typical corner (108.2 ps), port skew 0.19 ns. Run 29 (release 1.4): the ECO
        locks unchanged cells and gives slow segment nets' buffers the drive
-       of 16; spread 0.559 ns slow and 0.282 ns fast, SRAMs 0.25 ns early
-       (under the band), DR7 +0.975 and +2.036 ns, DR8 +0.047 ns.
+       of 16; spread 0.565 ns slow and 0.289 ns fast, SRAMs 0.53 ns early,
+       DR7 +1.285 and +2.039 ns, DR8 +0.079 ns, 765 hold cells.
    * - Q2
      - Power was not broken down anywhere in the records.
      - high
@@ -411,8 +411,8 @@ corner (README and run 20's record).
        slew at most 77.9% of the limits at the slow corner. Spares: 80
        clusters of release 1.1's twelve cells and four ties (78 in release
        1.1), every cell within 131.6 um of a complete cluster, 2.11% of the
-       area. Run 28: cell area 739,985 um2, setup +0.316 ns, hold +0.047 ns,
-       capacitance at most 62.6% and slew at most 68.1%.
+       area. Run 29: cell area 738,615 um2, setup +0.317 ns, hold +0.052 ns,
+       capacitance at most 60.9% and slew at most 68.2%.
    * - Q7
      - The README's status ran to several paragraphs, and the layout picture
        showed only grey cells.

@@ -41,14 +41,14 @@ equal to the rebuilt ones.
      - Instance, cell, centre and cluster of every spare cell and its tie
        cells, for a metal-only ECO
 
-The figures below come from run 28, the layout of release 1.4, which built
-these views (runs/28_release_1_4.rst), unless another run is named. The
+The figures below come from run 29, the layout of release 1.4, which built
+these views (runs/29_release_1_4.rst), unless another run is named. The
 abstract, the two Liberty models and the spare-cell list of that run are
 committed under ``views/``.
 
 Release 1.4 keeps release 1.3's netlist, placement, clock tree and routing
 up to the timing ECO, whose rounds now buffer or strengthen every net over
-70% of a capacitance or slew limit and the slow segment nets of the register
+70% of a capacitance or slew limit and the slow segment nets of the clock
 tree. The outline, pins, pin order, supply straps, the LEF and the spare
 cells are unchanged. The port timing and the insertion delays have changed,
 so the top must take the Liberty models of release 1.4 and run its timing
@@ -134,14 +134,14 @@ holds for the top's straps and rings over the block as well as elsewhere.
      - Value
      - Run, check
    * - Power at 140 MHz on the workload
-     - 88.8 mW, of which the clock network 16.8 mW (estimate; release 1.1: 109.9 and 37.6 mW)
-     - run 28, sign-off ``power``
+     - 88.7 mW, of which the clock network 16.8 mW (estimate; release 1.1: 109.9 and 37.6 mW)
+     - run 29, sign-off ``power``
    * - Static IR drop, fed over the TopMetal1 pins
      - 0.081% (estimate; release 1.1: 0.130%)
-     - run 28, sign-off ``ir``
+     - run 29, sign-off ``ir``
    * - Leakage in the timing models
-     - 52.0 uW slow, 25.2 uW fast (estimate)
-     - run 28, ``make views``
+     - 51.8 uW slow, 25.1 uW fast (estimate)
+     - run 29, ``make views``
 
 The figures are estimates because the SRAMs enter them through their
 Liberty models and LEF abstracts, whose internal grid the drop analysis does
@@ -157,12 +157,12 @@ a ``sg13g2_buf_16`` root. Three clock gates (``sg13g2_slgcp_1``) sit behind
 it, one for the engine and one for each memory set. ``test_mode`` high
 forces all three open, so every flop and macro sees every edge during scan
 test. The SRAMs are clocked before the registers on purpose: their mean
-clock arrival is 0.25 ns before the registers' mean at the slow corner and
-0.09 ns before it at the fast corner.
+clock arrival is 0.53 ns before the registers' mean at the slow corner and
+0.19 ns before it at the fast corner.
 
 The insertion delay from the pin to the clock pins, late rising edge with
 the block's 5% OCV derates and a ``sg13g2_buf_4`` driving the pin, on the
-sign-off extraction (``make review-report``, run 28):
+sign-off extraction (``make review-report``, run 29):
 
 .. list-table::
    :header-rows: 1
@@ -171,15 +171,15 @@ sign-off extraction (``make review-report``, run 28):
      - Registers: shortest, mean, longest
      - SRAM clock pins: shortest, mean, longest
    * - Slow, 1.08 V, 125 C
-     - 2.090, 2.330, 2.648 ns
-     - 1.967, 2.080, 2.319 ns
+     - 2.089, 2.331, 2.655 ns
+     - 1.713, 1.799, 1.958 ns
    * - Fast, 1.32 V, -40 C
-     - 0.890, 0.995, 1.172 ns
-     - 0.834, 0.904, 1.060 ns
+     - 0.890, 0.995, 1.179 ns
+     - 0.750, 0.802, 0.896 ns
 
 Release 1.1 had 1.919, 2.242 and 2.757 ns to the registers at the slow
-corner and 0.842, 0.994 and 1.280 ns at the fast one. The registers of the ports lie within -0.127
-to +0.147 ns of the mean at the slow corner and -0.047 to +0.072 ns at the
+corner and 0.842, 0.994 and 1.280 ns at the fast one. The registers of the ports lie within -0.126
+to +0.145 ns of the mean at the slow corner and -0.046 to +0.071 ns at the
 fast one.
 The port budgets count from the mean arrival, so the top sees the block's
 ports as if they were clocked that much after its own edge at the pin.
@@ -268,9 +268,9 @@ test controller's budget of 0 to 3.6 ns after the mean clock arrival at the
 registers. A balanced tree of 812 buffers in four levels reaches all 5,672
 scan-enable pins, and the flow repairs it for setup at the functional period
 and for hold. At the slow corner the latest arrival at a scan-enable pin
-is 2.015 ns after the port, which leaves +33.132 ns of setup at 40 ns. At
-the fast corner the earliest arrival is 0.439 ns after the port, with +0.421
-ns of hold (run 28, ``make review-report``). The test controller must change ``scan_en`` at least
+is 2.012 ns after the port, which leaves +33.120 ns of setup at 40 ns. At
+the fast corner the earliest arrival is 0.440 ns after the port, with +0.413
+ns of hold (run 29, ``make review-report``). The test controller must change ``scan_en`` at least
 2.1 ns plus the flop's setup before the next active edge, and no
 earlier than its own clock-to-output after an edge. In release 1.1 the
 fanout repair had built the tree as a chain, 27.59 ns to its last pin.
@@ -279,7 +279,7 @@ Spare cells
 -----------
 
 The block holds 77 clusters of spare cells for a metal-only ECO, 1,232
-cells and 15,089 um\ :sup:`2` with their tie cells (run 28, the same as
+cells and 15,089 um\ :sup:`2` with their tie cells (run 29, the same as
 run 26). Each cluster
 holds one ``sg13g2_sdfrbpq_1``, one each of ``sg13g2_inv_1``,
 ``sg13g2_inv_4``, ``sg13g2_buf_1``, ``sg13g2_buf_4``, ``sg13g2_a21oi_1``,
@@ -355,7 +355,7 @@ pins compares the LEF with the GDS and the north order with the
 specification. The timing check was seen to fail on a model whose arcs at
 ``m_axis_tvalid`` were made 60 ps slower (-0.067 ns at the fast corner).
 
-On run 28's final layout the check passed with the largest difference
+On run 29's final layout the check passed with the largest difference
 +0.0740 ns at the slow corner (hold at ``s_axis_tdata[28]``) and -0.0364 ns
 at the fast corner (setup at ``bist_dout_b[27]``). On run 24's it passed
 with +0.0952 ns and -0.0324 ns. On run 20's final layout it

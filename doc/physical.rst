@@ -377,7 +377,7 @@ from a cluster gets a cluster of its own. The 20 um left to the rule of 150
 um covers legalisation and the cells that the tree and the repairs add. On
 run 20's placement this gave 78 clusters (70 from 53 grid points, 17 of
 them dense, and 8 for uncovered cells), 1,248 cells with their ties and
-15,285 um\ :sup:`2`; on run 26's, which the delivered layout (run 28) keeps, 77 clusters, 1,232
+15,285 um\ :sup:`2`; on run 26's, which the delivered layout (run 29) keeps, 77 clusters, 1,232
 cells and 15,089 um\ :sup:`2`.
 
 Every input of a spare, the flop's clock, reset, ``SCD`` and ``SCE``
@@ -485,16 +485,16 @@ mean register arrival is within 50 ps of the latest branch's, and only then
 is the SDC read, so that the port budgets count from the balanced mean. The
 macros have their own nets below the set gates and are not balanced to the
 registers. They stay early, as the SRAM read paths (DR7) and the hold at the
-macro inputs (DR8) need: on the delivered layout (run 28) their mean arrival
-is 0.25 ns before the registers' mean at the slow corner and 0.09 ns at the
-fast corner. That is under the band of 0.3 to 0.6 ns that the
-project aims for (open in the README): the macros' own trees have the same
-slow segment nets across the rows (0.46 to 0.82 ns of slew at their leaf
-inputs), which the ECO's tree step leaves alone.
+macro inputs (DR8) need: on the delivered layout (run 29) their mean arrival
+is 0.53 ns before the registers' mean at the slow corner and 0.19 ns at the
+fast corner, inside the band of 0.3 to 0.6 ns that the project aims for.
+On the base layout they were 0.25 ns early: the macros' own trees have the
+same slow segment nets across the rows as the register tree (0.46 to 0.82 ns
+of slew at their leaf inputs), and the ECO's tree step takes both.
 
 The register clock spread has an aim of 0.5 ns at the slow corner on
-sign-off's extraction, and the delivered layout misses it with 0.559 ns
-(run 28). The branches are balanced on placement estimates, and inside each
+sign-off's extraction, and the delivered layout misses it with 0.565 ns
+(run 29). The branches are balanced on placement estimates, and inside each
 set gate's tree the ``sg13g2_buf_8`` segments stand in the central band and
 drive leaf buffers in the channels across the macro rows. Those nets are
 routed on Metal4 and Metal5 around the macros and carry about twice the
@@ -503,8 +503,10 @@ load that the tree builder estimated (set 1's ``clknet_4_4_0``, from
 extracted on run 26's base layout), so the registers of the bank pairs
 that they reach come latest. Their far leaf inputs read 0.38 to 0.47 ns of
 slew at the slow corner, where every other net of the register tree reads
-under 0.25 ns, and the ECO gives the buffers that drive such nets the drive
-of 16 (step 4 of its full rounds, below).
+under 0.25 ns, and the ECO gives the buffers that drive such nets, and the
+like nets of the macros' trees, the drive of 16 (step 4 of its full rounds,
+below): eight buffers on run 29, spread 0.690 ns on the base layout and
+0.565 ns on the delivered one.
 
 ``scan_en`` drives 5,672 scan-enable pins. Left to ``repair_design``, which
 buffers it for fanout alone, it became a chain of 876 ``sg13g2_buf_1`` up to
@@ -547,10 +549,10 @@ rounds take these steps in order:
    gate's or macro's clock pin reads over 80% of the sign-off bar of 150 ps
    at the typical corner, the slow pins of that net go behind a
    ``sg13g2_buf_8`` at their centre, at most eight to a buffer.
-4. Slow tree nets (``fdps_upsize_slow_clock_buffers``): a buffer of the
-   register tree below drive 16 whose net reads over 0.3 ns of slew at one
-   of its sinks at the slow corner gets the drive of 16 (Clock tree, above).
-   The macros' branches and the corridor's fixed trunk are left alone.
+4. Slow tree nets (``fdps_upsize_slow_clock_buffers``): a clock tree
+   buffer below drive 16 whose net reads over 0.3 ns of slew at one of its
+   sinks at the slow corner gets the drive of 16 (Clock tree, above). The
+   corridor's fixed trunk is left alone.
 5. ``repair_design`` with margins of 30% on slew and capacitance.
 6. The driver swaps again, on the estimate of the nets that
    ``repair_design`` made.
@@ -613,8 +615,9 @@ the ECO repair it too.
 The target is every standard-cell output at most 80% of its capacitance limit
 and every pin at most 80% of its slew limit at the slow corner, on sign-off's
 extraction. ``make review-report`` lists the ten outputs closest to each
-limit. On the delivered layout (run 28) the nearest are ``_42048_/Y`` at 62.6% of
-its capacitance limit and ``_71595_/Y`` at 68.1% of its slew limit.
+limit. On the delivered layout (run 29) the nearest are ``a_dout_q[5]`` of bank 2
+set 1 at 60.9% of its capacitance limit and ``_42388_/Y`` at 68.2% of its
+slew limit.
 
 Checks
 ------

@@ -282,11 +282,21 @@ without fill.
      - ``27_eco_margin_and_lock.rst``
    * - 28
      - 0eeaa36
-     - release 1.4: ECO only, on run 26's base layout, run 27's flow and the slow-tree-net step: **SIGNOFF FAIL**, 29 checks pass, ``rebuilt`` failed against release 1.3's views only; views committed at 90e480a; **SIGNOFF PASS**, 31 checks, under ``--release`` at 90e480a
+     - ECO only, on run 26's base layout, run 27's flow and the slow-tree-net step: **SIGNOFF FAIL**, 29 checks pass, ``rebuilt`` failed against release 1.3's views only; views committed at 90e480a; **SIGNOFF PASS**, 31 checks, under ``--release`` at 90e480a
      - +0.316 (sign-off)
      - 0 (sign-off)
      - +0.047 (sign-off, fast)
      - 0
      - 0 (sign-off)
      - 739,985
-     - ``28_release_1_4.rst``
+     - ``28_eco_register_tree_step.rst``
+   * - 29
+     - 2f8d66f
+     - release 1.4: ECO only, on run 26's base layout, run 28's flow with the tree step taking the macro branches too: **SIGNOFF FAIL**, 29 checks pass, ``rebuilt`` failed against run 28's views only; views committed at 1252ec6; **SIGNOFF PASS**, 31 checks, under ``--release`` at 1252ec6
+     - +0.317 (sign-off)
+     - 0 (sign-off)
+     - +0.052 (sign-off, fast, every mode)
+     - 0
+     - 0 (sign-off)
+     - 738,615
+     - ``29_release_1_4.rst``

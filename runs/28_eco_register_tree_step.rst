@@ -1,5 +1,5 @@
-Run 28: release 1.4, the ECO with the slow-net step, locked legalisation and the tree step
-==========================================================================================
+Run 28: the ECO with the slow-net step, locked legalisation and the register tree step
+======================================================================================
 
 The ECO of commit 0eeaa36 (``make eco NUM_CORES=8``, then ``make -k views
 signoff-run checks review-report size-report
@@ -62,7 +62,8 @@ clusters, every cell within 150 um), clock gates; views read-back within
 +0.0740 ns slow and -0.0364 ns fast. ``make diode-count``: no buffer owed
 to diodes in any round.
 
-The views and ``runs/signoff.csv`` of this run were committed as 90e480a
+The views and ``runs/signoff.csv`` of this run were committed as 90e480a, first
+release 1.4 commit,
 (on 779a8e9, whose flow files equal 0eeaa36's but a comment).
 ``signoff run signoff/fdps.toml --release --out build/signoff/release -j 8``
 at 90e480a on this build: **SIGNOFF PASS fdps: 31 passed; not applicable: frozen, levels, faults** (rebuilt 4 of 4, goals 7 of 7, record 17 of 17, lock 3 of 3); about 16 minutes.
@@ -114,7 +115,7 @@ What missed
   inputs), which this flow's tree step leaves alone. Given the drive of 16
   on this run's round-2 layout with its extraction, the SRAM mean moved
   from 2.083 to 1.917 ns, 0.413 ns early. 2f8d66f takes those branches
-  too; run 29, its ECO on the same base, was started at 05:23 and had not
-  reached sign-off when release 1.4 was landed.
+  too; run 29, its ECO on the same base, became release 1.4
+  (runs/29_release_1_4.rst).
 * Hold at the fast corner is +0.047 ns, 0.004 ns under run 26's, above the
   goal of +0.036 ns.

@@ -8,31 +8,33 @@ which 192 samples are kept: 4/3 samples per symbol. One radix-4 and radix-3
 butterfly engine does all eight passes out of eight two-port 256x32 SRAMs in
 two sets of four banks, which swap roles every block.
 
-![Cells and macros of the final layout, run 28](runs/layout.png)
+![Cells and macros of the final layout, run 29](runs/layout.png)
 
-![Clock tree buffers and spare clusters over the macros and rows, run 28](runs/clock_tree.png)
+![Clock tree buffers and spare clusters over the macros and rows, run 29](runs/clock_tree.png)
 
 ## Status: release 1.4
 
-Release 1.4 is commit 90e480a. Its timing ECO buffers or strengthens every
+Release 1.4 is commit 1252ec6. Its timing ECO buffers or strengthens every
 net that sign-off's extraction reads over 70% of a capacitance or slew limit,
 in all three rounds, locks every cell that a round does not change for
 legalisation, so that only the nets of changed cells are routed again, and
-gives the register tree's buffers of slow segment nets the drive of 16
+gives the clock tree's buffers of slow segment nets the drive of 16
 (`flow/upsize_drivers.tcl`, `flow/eco.tcl`). The function, RTL, netlist,
-placement, clock tree and base layout are release 1.3's: run 28
-(runs/28_release_1_4.rst) is the ECO of 0eeaa36 on run 26's base layout,
+placement, clock tree and base layout are release 1.3's: run 29
+(runs/29_release_1_4.rst) is the ECO of 2f8d66f on run 26's base layout,
 which CI at 0eeaa36 reproduces up to placement. It ended in **SIGNOFF FAIL
 fdps: 29 passed; failed: rebuilt**, only because the committed Liberty views
-were still release 1.3's; every own check passed. With run 28's views and
-figures committed (90e480a), the release bars (`signoff run
-signoff/fdps.toml --release`) on run 28's build ended in **SIGNOFF PASS fdps: 31 passed; not applicable: frozen, levels, faults** (rebuilt 4 of 4, goals 7 of 7, record 17 of 17, lock 3 of 3). The
-outputs nearest their limits at the slow corner are at 62.6% of capacitance
-and 68.1% of slew (release 1.3: 83.5% and 81.6%), and the register clock
-spread is 0.559 ns (0.791 ns). The grid probe (`make grid-probe`), a test of
-the build scripts, has left CI and the tree; its result, the floorplan's
-macro supply-pin check stopping a broken macro grid with FLW 930, stays in
-run 26's record (run at 98d4ff6).
+were run 28's; every own check passed. With run 29's views and figures
+committed (1252ec6), the release bars (`signoff run signoff/fdps.toml
+--release`) on run 29's build ended in **SIGNOFF PASS fdps: 31 passed; not applicable: frozen, levels, faults** (rebuilt 4 of 4, goals 7 of 7, record 17 of 17, lock 3 of 3). The outputs nearest
+their limits at the slow corner are at 60.9% of capacitance and 68.2% of
+slew (release 1.3: 83.5% and 81.6%), the register clock spread is 0.565 ns
+(0.791 ns), and the SRAMs are clocked 0.53 ns before the register mean
+(0.30 ns). Run 28, the same flow with the macro branches left alone, passed
+the release bars too at 90e480a (SRAMs 0.25 ns early). The grid probe (`make
+grid-probe`), a test of the build scripts, has left CI and the tree; its
+result, the floorplan's macro supply-pin check stopping a broken macro grid
+with FLW 930, stays in run 26's record (run at 98d4ff6).
 
 * Release 1.3, commit c435862 (run 26): SIGNOFF PASS, 31 checks under
   `--release`.
@@ -45,22 +47,15 @@ run 26's record (run at 98d4ff6).
 
 Open at release 1.4:
 
-* The register clock spread is 0.559 ns at the slow corner on sign-off's
+* The register clock spread is 0.565 ns at the slow corner on sign-off's
   extraction, against the aim of 0.5 ns. The latest registers hang on
   segment nets of the set trees that cross the macro rows from the central
   band (doc/physical.rst, Clock tree).
-* The SRAMs are clocked 0.25 ns before the register mean at the slow
-  corner, under the band of 0.3 to 0.6 ns, as on the base layout; release
-  1.3's 0.30 came from its ECO routing the macro tree nets again. The macro
-  trees have slow segment nets too, which the tree step leaves alone.
-  Commit 2f8d66f lets the step take them (0.41 ns early on run 28's
-  round-2 layout and extraction); its ECO, run 29, had not reached sign-off
-  when this release was landed.
 * The spare-cell step made 77 clusters where release 1.1 had 78 and
   release 1.2 80; `make spare-check` passes (every cell within 150 um).
 * The repair after global routing still counts antenna diodes toward the
   fanout limit; taking them off there stopped `repair_design` on EST-0104.
-  The ECO does not (`make diode-count` on run 28: none in any round).
+  The ECO does not (`make diode-count` on run 29: none in any round).
 * Building the `scan_en` tree with `insert_buffer` costs about 9 minutes in
   the placement stage, because each insertion estimates the 5,672-pin net
   again. CI passed with an empty HOME at 0eeaa36 in 24.7 minutes, beside
@@ -68,32 +63,32 @@ Open at release 1.4:
 * The sign-off mutants check keeps two engine mutants, which `make
   gate-check-mutants` catches.
 * The clock-pin step of the ECO counts antenna diode pins on clock nets as
-  clock pins, and in run 26 put a buffer before four of them.
+  clock pins, and put a buffer before two of them in run 29 (four in run 26).
 
-The table gives the figures of run 28 and of release 1.3 (run 26). The
-pictures are run 28's final layout (`make layout-image`, `make tree-image`).
+The table gives the figures of run 29 and of release 1.3 (run 26). The
+pictures are run 29's final layout (`make layout-image`, `make tree-image`).
 
-| Target | Specification | Release 1.4 (run 28) | Release 1.3 (run 26) | Check |
+| Target | Specification | Release 1.4 (run 29) | Release 1.3 (run 26) | Check |
 |---|---|---|---|---|
 | Block period, input always valid | at most 640 cycles | 567 cycles | 567 cycles | sign-off `bench` |
 | Latency, last symbol to first sample, every plain case | at most 700 cycles | 575 cycles | 575 cycles | sign-off `bench` |
 | Output against the model | bit for bit | all bench runs match, RTL and netlists | all bench runs match | sign-off `bench`, `gatesim` |
-| Power at 140 MHz on the workload, typical corner | at most 98.9 mW | 88.8 mW | 88.8 mW | sign-off `power` |
+| Power at 140 MHz on the workload, typical corner | at most 98.9 mW | 88.7 mW | 88.8 mW | sign-off `power` |
 | Clock network power | | 16.8 mW | 16.8 mW | sign-off `power` |
-| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | at least +0.20 ns (goal) | +0.316 ns | +0.328 ns | sign-off `slack`, `goals` |
-| Hold, every mode and corner, 50 ps uncertainty | at least +0.036 ns (goal) | +0.047 ns at the fast corner in every mode | +0.051 ns | sign-off `slack`, `goals` |
-| Cell area, spares included, no fill | at most 782,489 um2 (goal) | 739,985 um2 | 739,700 um2 | sign-off `placement`, `goals` |
-| Clock tree | about 1,300 buffers at most | 1,146 buffers, 4 of them given the drive of 16 by the ECO, no dummy loads | 1,147 buffers | `make size-report`, `make tree-image` |
-| Register clock spread, slow corner | at most 0.5 ns (aim); release 1.2's 0.727 ns | 0.559 ns, aim missed | 0.791 ns, missed | `make review-report` |
-| Register insertion, slow and fast | | 2.330 and 0.995 ns (mean) | 2.333 and 0.996 ns (mean) | `make review-report` |
-| SRAM clock against the register mean, slow | 0.3 to 0.6 ns early | 0.25 ns early, below the band (fast: 0.09) | 0.30 ns early (fast: 0.12) | `make review-report` |
-| Clock pin slew, typical corner | at most 150 ps (sign-off bar) | 109.1 ps | 109.1 ps | sign-off `clocks` |
-| `scan_en`, latest arrival after the port, slow | at most 5 ns | 2.015 ns | 2.026 ns | `make review-report` |
-| `scan_en` hold in capture, fast | at least +0.036 ns | +0.047 ns (capture, all endpoints), +0.421 ns at the scan-enable pins | +0.051 ns, +0.361 ns | sign-off `slack`, `make review-report` |
-| Hold cells | | 852 | 856 | `make review-report` |
-| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +0.975 and +2.036 ns | +1.040 and +2.039 ns | `make review-report` |
-| Hold at the macro inputs (DR8), fast | slack at least 0 | +0.047 ns | +0.051 ns | `make review-report` |
-| Slew and capacitance margin, slow | at most 80% of each limit | 62.6% capacitance (`_42048_/Y`), 68.1% slew (`_71595_/Y`) | 83.5% capacitance, 81.6% slew, missed | `make review-report` |
+| Setup at 140 MHz, slow corner, 5% OCV, 0.2 ns uncertainty | at least +0.20 ns (goal) | +0.317 ns | +0.328 ns | sign-off `slack`, `goals` |
+| Hold, every mode and corner, 50 ps uncertainty | at least +0.036 ns (goal) | +0.052 ns at the fast corner in every mode | +0.051 ns | sign-off `slack`, `goals` |
+| Cell area, spares included, no fill | at most 782,489 um2 (goal) | 738,615 um2 | 739,700 um2 | sign-off `placement`, `goals` |
+| Clock tree | about 1,300 buffers at most | 1,147 buffers, 8 of them given the drive of 16 by the ECO, no dummy loads | 1,147 buffers | `make size-report`, `make tree-image` |
+| Register clock spread, slow corner | at most 0.5 ns (aim); release 1.2's 0.727 ns | 0.565 ns, aim missed | 0.791 ns, missed | `make review-report` |
+| Register insertion, slow and fast | | 2.331 and 0.995 ns (mean) | 2.333 and 0.996 ns (mean) | `make review-report` |
+| SRAM clock against the register mean, slow | 0.3 to 0.6 ns early | 0.53 ns early (fast: 0.19) | 0.30 ns early (fast: 0.12) | `make review-report` |
+| Clock pin slew, typical corner | at most 150 ps (sign-off bar) | 106.5 ps | 109.1 ps | sign-off `clocks` |
+| `scan_en`, latest arrival after the port, slow | at most 5 ns | 2.012 ns | 2.026 ns | `make review-report` |
+| `scan_en` hold in capture, fast | at least +0.036 ns | +0.052 ns (capture, all endpoints), +0.413 ns at the scan-enable pins | +0.051 ns, +0.361 ns | sign-off `slack`, `make review-report` |
+| Hold cells | | 765 | 856 | `make review-report` |
+| SRAM read and BIST read-back setup (DR7) | slack at least 0 | +1.285 and +2.039 ns | +1.040 and +2.039 ns | `make review-report` |
+| Hold at the macro inputs (DR8), fast | slack at least 0 | +0.079 ns | +0.051 ns | `make review-report` |
+| Slew and capacitance margin, slow | at most 80% of each limit | 60.9% capacitance (`a_dout_q[5]` of bank 2 set 1), 68.2% slew (`_42388_/Y`) | 83.5% capacitance, 81.6% slew, missed | `make review-report` |
 | Buffers on nets over the fanout limit only by diodes, ECO | none | none in any round | none in any round | `make diode-count` |
 | Spare cells | release 1.1's types and counts, within 150 um | 77 clusters of the same cells, 1,232 cells with ties, 15,089 um2 (2.04%); `make spare-check` passes | the same | `make spare-check` |
 | Static IR drop | at most 3% per rail | 0.081% | 0.081% | sign-off `ir` |
@@ -143,7 +138,7 @@ off.
 | `make vectors` | Writes the bench vectors in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
 | `make layout` | Placement, clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Timing ECO on the routed database in three rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1`, `eco2` and `eco` with their own report and GDS. Each round first gives heavily loaded buffers, inverters and scan flops a stronger drive and gives every net over 70% of a capacitance or slew limit a stronger driver or a buffer (`flow/upsize_drivers.tcl`); the two full rounds then put a clock buffer before clock pins near the clock slew bar, give register tree buffers whose nets read over 0.3 ns of slew at a sink the drive of 16, and repair design rules, setup and hold, and the third repairs hold to the margin on its extraction. Only new and resized cells move in legalisation |
+| `make eco` | Timing ECO on the routed database in three rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1`, `eco2` and `eco` with their own report and GDS. Each round first gives heavily loaded buffers, inverters and scan flops a stronger drive and gives every net over 70% of a capacitance or slew limit a stronger driver or a buffer (`flow/upsize_drivers.tcl`); the two full rounds then put a clock buffer before clock pins near the clock slew bar, give clock tree buffers whose nets read over 0.3 ns of slew at a sink the drive of 16, and repair design rules, setup and hold, and the third repairs hold to the margin on its extraction. Only new and resized cells move in legalisation |
 | `make signoff` | The whole flow and the ECO, then the hand-off views, `signoff run --record` on the ECO's layout (which can then hold committed views to the ones just built), the own checks (`make checks`), and the review and size reports on sign-off's extraction |
 | `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, the floorplan check on the routed database, the spare cells (`spare-check`) and the clock gates (`gate-check`). `make spare-check-fail` and `make gate-check-mutants` show the last two failing on a layout without one cluster and on the two engine mutants |
 | `make review-report` | Clock arrivals at the registers and SRAMs, the longest net at each SRAM pin group, the slack of the review findings DR7 and DR8, the ten outputs nearest their capacitance and slew limits, and `scan_en`'s arrival and slack in capture, one session a corner (`REVIEW_SPEF_DIR` names sign-off's extraction) |
