@@ -164,6 +164,12 @@ for {set pass 1} {1} {incr pass} {
   repair_timing_helper -hold
 }
 report_worst_slack -min
+# A repair can take an SRAM pin, or a gate that an SRAM output drives, onto a new net away from its diode: such
+# pins get a diode of their own (flow/macro_diodes.tcl)
+source $::env(FLOW_DIR)/macro_diodes.tcl
+if {[fdps_place_macro_diodes] > 0} {
+  global_connect
+}
 # Only new and resized cells move in legalisation: every other cell is locked for it. A cell that moves has all
 # its nets routed again, and a clock buffer moved by a few microns took a level of the tree with it.
 set locked {}
@@ -181,6 +187,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+fdps_report_macro_diodes
 
 # NETS TO ROUTE AGAIN
 set nets [dict create]

@@ -11,3 +11,11 @@ set_global_routing_layer_adjustment Metal5 0.1
 # On Metal2 and Metal3 a leaf net of 300 um added up to 0.5 ns at the fast corner, which left 144 hold misses
 # after the tree. The clock takes Metal4 and Metal5, as the tree builder assumed (clock_wires.tcl).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+
+# A diode beside each SRAM input and each gate that an SRAM output drives (flow/macro_diodes.tcl), before the
+# first global route, so that routing and the antenna repair see them
+source $::env(FLOW_DIR)/macro_diodes.tcl
+fdps_place_macro_diodes
+global_connect
+detailed_placement
+fdps_report_macro_diodes
