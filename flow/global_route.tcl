@@ -2,7 +2,11 @@
 # router only, because the placer reads them too and inflates cells against them.
 # With the space between the pairs blocked, the mouth of bank pair 3's channel overflowed by one track in
 # nine gcells on Metal3 and Metal5 at 0.3 and 0.15, so those two layers keep a little less in reserve.
-set_global_routing_layer_adjustment Metal2 0.65
+# Each SRAM pin's net leaves the SRAM's edge on Metal2 towards its driver and towards its own diode
+# (flow/macro_diodes.tcl): the 308 inputs along 703 um of edge need about two Metal2 tracks a pin there,
+# where 0.65 leaves 1.7, and the incremental route after the timing repair of run 30 ended in congestion
+# (GRT-0116). Metal2 keeps half its tracks in reserve, 2.4 a pin.
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
