@@ -38,7 +38,7 @@ ci-function:
 
 ci-layout: early floorplan-check
 
-ci test: model-test gate-check
+ci test: model-test gate-check antenna-check-fail
 	$(MAKE) -j2 ci-function ci-layout
 
 # SIGN-OFF

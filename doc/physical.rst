@@ -436,8 +436,10 @@ database under ``build/flow/results/ihp-sg13g2/fdps/base``.
        ``sg13g2_buf_8``, setup and hold repair
      - ``4_cts.odb``
    * - ``grt``
-     - Global route with the clock on Metal4 and Metal5, repairs with routing
-       parasitics, antenna repair, then one more round of repairs
+     - A diode beside each SRAM input and each gate that an SRAM output
+       drives, global route with the clock on Metal4 and Metal5, repairs
+       with routing parasitics, antenna repair, then one more round of
+       repairs
      - ``5_1_grt.odb``
    * - ``route``
      - Detailed route with antenna repair, fill cells
@@ -618,6 +620,35 @@ extraction. ``make review-report`` lists the ten outputs closest to each
 limit. On the delivered layout (run 29) the nearest are ``a_dout_q[5]`` of bank 2
 set 1 at 60.9% of its capacitance limit and ``_42388_/Y`` at 68.2% of its
 slew limit.
+
+Antenna diodes at the SRAM edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's antenna check and repair know an SRAM only by the antenna values
+of its LEF, not by the metal and the gates inside it, so a net across an
+SRAM's edge can break the kit's antenna rule in the GDS while
+``check_antennas`` passes it (``make antenna-check``, doc/verification.rst,
+Own checks). Before the first global route, ``flow/macro_diodes.tcl`` gives
+each SRAM input, and each gate input on a net that an SRAM output drives, an
+``sg13g2_antennanp`` on its net, unless the net already has one within
+50 um of the pin. An SRAM's diode is put just outside the edge nearest its
+pin, beyond the 7.56 um keep-out, and a gate's on the gate; the stage's
+``detailed_placement`` then legalises them with the rest. There are 2,976
+such pins: 2,464 SRAM inputs and 512 gates on the 512 read-data nets. On
+run 30's clock-tree database the step made 2,797 diodes (tied inputs share
+nets), and after legalisation 36 pins had their nearest diode 50 to 68 um
+away (``FLW-0918`` warnings, ``FLW-0917`` summary in the stage's log).
+
+Each net at an SRAM pin then leaves the SRAM's edge on Metal2 towards both
+its driver and its diode. With 308 inputs along 703 um of edge, the global
+router's Metal2 reserve of 0.65 left about 1.7 tracks a pin there, and the
+incremental route after the timing repair at global routing ended in
+congestion (GRT-0116, run 30's first attempt). The reserve on Metal2 is
+therefore 0.5, about 2.4 tracks a pin.
+
+Each ECO round runs the same step after its repairs and before legalisation
+(only the new diodes move), for pins that a new buffer took onto a net
+without a diode, and reports the distances again after legalisation.
 
 Checks
 ------

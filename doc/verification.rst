@@ -356,8 +356,9 @@ only on BIST read-back. The read-back check after ``bist_en`` falls in
 Own checks
 ----------
 
-Seven scripts cover the requirements that the sign-off command does not
-measure, the clock gate rule of the specification and the spare cells. Each has a target in
+Eight scripts cover the requirements that the sign-off command does not
+measure, the clock gate rule of the specification, the spare cells and the
+antenna ratios of nets into the SRAMs. Each has a target in
 ``scripts/checks.mk`` and takes its input from a make variable. A script exits
 non-zero on a miss, on a missing or unreadable input, and when a tool it calls
 fails or runs out of time.
@@ -397,6 +398,10 @@ fails or runs out of time.
      - ``scripts/check_spares.py``
      - ``SPARES_ODB``
      - ``6_final.odb``
+   * - ``antenna-check``
+     - ``scripts/check_antenna_gds.sh`` and ``scripts/check_antenna_gds.py``
+     - ``ANTENNA_GDS``
+     - ``6_final.gds``
 
 The databases and the layout are read from the flow's results folder unless
 the variable names another file. The floorplan check is the one that CI runs
@@ -578,6 +583,40 @@ beside it and not judged, because it moves with the adjustments alone. A
 database without a global route fails, and so does a copy of a routed database
 in which a full set of Metal3 wires is added to 4,200 gcells of the central
 band (2.4%).
+
+Antenna ratios on the GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's antenna check is ``check_antennas`` on the database, which knows
+an SRAM only by the antenna values of its LEF, and its DRC leaves antennas
+aside. The kit's own antenna deck reads the GDS with the metal and gates
+inside the SRAMs, but counts a diode or driver that only a higher metal
+joins, so it passes most nets across an SRAM's edge. Both passed three SRAM
+inputs of release 1.4's layout that read cumulative ratios of 248, 243 and 238
+against the limit of 200 on the GDS (``B_ADDR[6]`` and ``A_BIST_ADDR[6]`` of
+bank 0 set 0, ``B_BIST_ADDR[4]`` of bank 2 set 0). This item stays open
+against the sign-off command (a ``tool:`` row in ``signoff/pending``), and
+``make antenna-check`` stands in for it.
+
+``scripts/check_antenna_gds.sh`` makes a stricter form of the kit's deck in a
+temporary folder at run time: a diode counts only from the layer whose metal
+joins it, and every gate takes the limit without a diode. It runs the deck on
+the layout with KLayout in batch mode (``ANTENNA_THREADS``, 4 by default); on
+the full block this takes over half an hour. It fails when one of its edits
+to the deck did not take, when the deck stops or when the report is missing.
+``scripts/check_antenna_gds.py`` then reads the report and lists each gate
+once, at its largest ratio, with the layer where it first reaches the limit.
+A metal ratio up to 1.1 times the limit (220) stands and is listed as
+``STANDS``, since the stricter reading counts a diode from the layer that joins
+it rather than from the contact. A metal ratio above that, any via item, any
+item of another rule, and any value that the script cannot read fail the
+check.
+
+``make antenna-check-fail`` writes a small GDS (``scripts/make_antenna_probe.py``)
+with three ``sg13g2_inv_1`` cells, read at run time from the kit's cell
+library, whose inputs carry Metal1 plates of 248 and 210 times their gate
+area and none. The check must fail, naming the first cell's gates at 248.2,
+and list the second's at 210.2 as standing; CI runs this target.
 
 TopMetal2
 ~~~~~~~~~

@@ -10,11 +10,15 @@ SPARES_ODB ?= $(CHECKS_FINAL)/6_final.odb
 SPARES_DIR ?= build/checks/spares
 GATES_RTL ?= rtl
 GATES_DIR ?= build/checks/gates
+ANTENNA_GDS ?= $(CHECKS_FINAL)/6_final.gds
+ANTENNA_DIR ?= build/checks/antenna
+ANTENNA_THREADS ?= 4
 
 .PHONY: checks scan-check reset-check congestion-check topmetal2-check final-floorplan-check spare-check \
-  spare-check-fail gate-check gate-check-mutants
+  spare-check-fail gate-check gate-check-mutants antenna-check antenna-check-fail
 
-checks: scan-check reset-check congestion-check topmetal2-check final-floorplan-check spare-check gate-check
+checks: scan-check reset-check congestion-check topmetal2-check final-floorplan-check spare-check gate-check \
+  antenna-check
 
 scan-check:
 	openroad -python -exit -no_splash scripts/check_scan.py $(SCAN_ODB) build/checks/scan
@@ -58,3 +62,19 @@ spare-check-fail:
 	! openroad -python -exit -no_splash scripts/check_spares.py $(SPARES_DIR)/removed/6_final.odb flow/spare_cells.txt \
 	  $(SPARES_DIR)/removed/fdps_spares.csv > $(SPARES_DIR)/removed/check.log
 	grep '^FAIL' $(SPARES_DIR)/removed/check.log
+
+# Antenna ratios on the GDS, with the metal and gates inside the SRAMs, by a stricter form of the kit's antenna
+# deck (scripts/check_antenna_gds.sh): over half an hour on the final layout
+antenna-check:
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) scripts/check_antenna_gds.sh $(ANTENNA_GDS) $(ANTENNA_DIR) $(ANTENNA_THREADS)
+
+# The antenna check must fail on a small GDS with a known ratio of 248, and let one of 210 stand
+antenna-check-fail:
+	mkdir -p $(ANTENNA_DIR)/probe
+	$(KLAYOUT_PYTHON) scripts/make_antenna_probe.py $(ANTENNA_DIR)/probe/probe.gds
+	! KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) scripts/check_antenna_gds.sh $(ANTENNA_DIR)/probe/probe.gds $(ANTENNA_DIR)/probe 2 \
+	  > $(ANTENNA_DIR)/probe/check.log
+	cat $(ANTENNA_DIR)/probe/check.log
+	grep -q '^ANTENNA FAIL Ant.b gate at (0.65, 0.59) um: 248.2' $(ANTENNA_DIR)/probe/check.log
+	grep -q '^ANTENNA STANDS Ant.b gate at (100.65, 0.59) um: 210.2' $(ANTENNA_DIR)/probe/check.log
+	grep -q '^ANTENNA SUMMARY 4 gates' $(ANTENNA_DIR)/probe/check.log
