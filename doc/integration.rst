@@ -54,6 +54,18 @@ cells are unchanged. The port timing and the insertion delays have changed,
 so the top must take the Liberty models of release 1.4 and run its timing
 again.
 
+Release 1.4's GDS breaks the kit's antenna rule inside the block, at three
+SRAM inputs, read with a stricter form of the kit's antenna deck that counts
+the metal and gates inside the SRAMs and a diode only from the layer that
+joins it: 248 on Metal3 at ``B_ADDR[6]`` of bank 0 set 0, 243 on Metal2 at
+``B_BIST_ADDR[4]`` of bank 2 set 0 and 238 on Metal2 at ``A_BIST_ADDR[6]`` of
+bank 0 set 0, against 200. These nets lie wholly inside the block and none
+reaches a port. Sign-off's antenna check does not see them, so a top-level
+antenna run on the kit's deck will not show them either. The flow at head
+puts a diode beside every SRAM input and every gate on an SRAM read-data net
+(doc/physical.rst, Antenna diodes at the SRAM edges), and its base layout
+passes ``make antenna-check`` (run 30), but no release holds that layout yet.
+
 Release 1.2 changed the following against release 1.1:
 
 * The clock tree is new. The insertion delay to the registers and the SRAMs

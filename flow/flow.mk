@@ -65,8 +65,10 @@ layout: place
 # estimates each of those nets on its own, since read_spef drops their estimate. After the hold repair it
 # checks hold so and repairs again while an endpoint is under the margin (up to three passes). The third round
 # reads the second's extraction, takes only the two driver steps (logic gates of drive 1 get the drive of two)
-# and repairs hold to the margin, so that its only new nets are those of its own buffers. Only new and resized
-# cells move in legalisation, and only nets whose pins changed or moved are routed again.
+# and repairs hold to the margin, so that its only new nets are those of its own buffers. Every round then gives
+# each SRAM pin, and each gate on an SRAM read-data net, that has no diode on its net within 50 um a diode
+# (flow/macro_diodes.tcl). Only new and resized cells move in legalisation, and only nets whose pins changed or
+# moved are routed again.
 ECO_PARASITICS = $(CURDIR)/build/signoff/eco-input
 ECO_SPEFS = "slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef"
 

@@ -300,3 +300,13 @@ without fill.
      - 0 (sign-off)
      - 738,615
      - ``29_release_1_4.rst``
+   * - 30
+     - 96772fc, eecb0de
+     - clean build to the base GDS with a diode at each SRAM pin; first global route at 96772fc stopped on congestion (GRT-0116), second at eecb0de passed; ``make antenna-check`` on the base GDS passes (largest ratio 202.1); ECO not run to an end
+     - +0.42 (flow, base)
+     - 0 (flow, base)
+     - -0.13 (flow, base, before the ECO)
+     - 0
+     - 0 (router)
+     - not measured
+     - ``30_sram_edge_diodes.rst``

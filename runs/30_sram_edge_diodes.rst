@@ -1,0 +1,79 @@
+Run 30: antenna diodes at the SRAM edges, base layout from a clean build
+========================================================================
+
+A clean build in a new work folder, 8 threads. Synthesis, floorplan,
+placement and clock tree ran at fefb357 (``make place``, ``make cts``) from
+21:05 to 21:37, and gave the netlist and placed database of runs 26 to 29
+again (md5 of ``1_2_yosys.v`` b6a174a5, of ``3_place.odb`` 8018faf1). Global
+and detailed routing and the GDS (``make grt route finish``) ran at eecb0de,
+from 23:34 to 01:03.
+
+Commit 96772fc puts an ``sg13g2_antennanp`` beside each SRAM input and each
+gate on an SRAM read-data net before the first global route
+(``flow/macro_diodes.tcl``, doc/physical.rst, Antenna diodes at the SRAM
+edges).
+
+First attempt: congestion at global routing
+-------------------------------------------
+
+At 96772fc, the global route stage (21:44 to 23:30) placed 2,797 diodes for
+2,976 pins, routed with no overflow at first, and repaired setup from -0.456
+to +0.050 ns on routing parasitics in 1,725 s. The incremental route after
+that repair then ended with ``GRT-0116`` (congestion). Under each SRAM's
+edge, 308 inputs share 703 um, and each pin's net now leaves on Metal2
+towards its driver and towards its diode: with Metal2's reserve of 0.65 the
+router had about 1.7 tracks a pin there. Commit eecb0de keeps 0.5 in reserve
+(about 2.4 tracks a pin).
+
+Second attempt (eecb0de)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - SRAM edge diodes
+     - 2,797 new for 2,976 pins (2,464 SRAM inputs, 512 gates on read-data
+       nets); after legalisation 36 pins have their nearest diode 50 to
+       68 um away, every other within 49.9 um
+     - ``FLW-0916``, ``FLW-0917``, ``FLW-0918`` in ``5_1_grt.log``
+   * - Metal2 capacity for the global router
+     - 283,467 (597,320 before the reserve), 39.4% used at the first route
+     - ``GRT-0053``, ``GRT-0096``
+   * - Global route overflow
+     - 0, also after each incremental route
+     - ``5_1_grt.log``
+   * - Setup at global routing
+     - -0.331 ns before repair, +0.24 ns after; hold +0.05 ns
+     - ``5_1_grt.log``
+   * - Diodes of the flow's antenna repair
+     - 174 at global routing, 103 at detailed routing (3,074 in all)
+     - ``GRT-0015``
+   * - Detailed routing
+     - 49 minutes, 0 violations; ``check_antennas`` 0
+     - ``5_2_route.log``, ``5_route_drc.rpt``, ``drt_antennas.log``
+   * - Base layout, flow's own extraction, slow corner
+     - setup +0.42 ns; one hold path at -0.13 ns (the BIST byte-mask input ``A_BIST_BM[26]``
+       of bank 1 set 1), which the ECO's hold repair is for; design
+       area 1,521,656 um2 with macros, 50%
+     - ``6_finish.rpt``, ``6_report.log``
+   * - Antenna ratios on the GDS (``make antenna-check`` on
+       ``base/6_final.gds``, 6 threads, 21 minutes)
+     - **PASS**: no gate over 220; two gates of one flop
+       (``u_input.load_wr_data[34]``) at 202.1 on Metal2 stand
+     - ``build/checks/antenna-base/antenna.lyrdb``
+
+Release 1.4's layout, built at fefb357 from a clean checkout, read 248, 243
+and 238 at three SRAM inputs with the same stricter deck.
+
+Not run
+-------
+
+The timing ECO (``make eco``) on this base layout started at 01:03 and had
+not ended when this record was written; the final layout of the head's
+flow, its hand-off views, the sign-off run on it, the own checks on it (the
+antenna check among them) and the review and size reports were therefore not
+run to an end and are not recorded. Release 1.4 (run 29) stays the signed-off
+layout, with the three antenna faults above.

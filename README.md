@@ -36,6 +36,23 @@ grid-probe`), a test of the build scripts, has left CI and the tree; its
 result, the floorplan's macro supply-pin check stopping a broken macro grid
 with FLW 930, stays in run 26's record (run at 98d4ff6).
 
+At head, the flow puts an antenna diode beside each SRAM input and each gate
+that an SRAM output drives (`flow/macro_diodes.tcl`, doc/physical.rst,
+Antenna diodes at the SRAM edges), and `make antenna-check` reads the antenna
+ratios on the GDS with the metal and gates inside the SRAMs, which sign-off's
+antenna check does not see (doc/verification.rst, Antenna ratios on the GDS).
+Release 1.4's layout breaks the kit's antenna rule at three SRAM inputs on its
+GDS, read with that stricter deck on a clean build of fefb357: 248 on Metal3
+(`B_ADDR[6]` of bank 0 set 0), 243 on Metal2 (`B_BIST_ADDR[4]` of bank 2
+set 0) and 238 on Metal2 (`A_BIST_ADDR[6]` of bank 0 set 0), against 200.
+Run 30 (runs/30_sram_edge_diodes.rst), a clean build at eecb0de to the
+base GDS, placed 2,797 such diodes for 2,976 pins, routed with no overflow
+and no detailed-routing or `check_antennas` violation, and `make antenna-check` passed on
+its base GDS: no gate over 220, two gates of one flop at 202.1 standing. The
+timing ECO of that layout was not run to an end, so the head's flow
+has no final layout, views or sign-off run: release 1.4 stays the signed-off
+layout, with its three antenna faults.
+
 * Release 1.3, commit c435862 (run 26): SIGNOFF PASS, 31 checks under
   `--release`.
 * Release 1.2, commit b41b93e (run 24, 89.0 mW): SIGNOFF PASS, 31 checks
@@ -47,6 +64,17 @@ with FLW 930, stays in run 26's record (run at 98d4ff6).
 
 Open at release 1.4:
 
+* Antennas on the GDS: release 1.4's layout has the three faults above.
+  Sign-off's antenna check cannot see them, so the item stands open in
+  `signoff/pending` as a `tool:` row and `make antenna-check` stands in.
+  The head's flow (diodes at the SRAM edges, Metal2 reserve of 0.5 at
+  global routing) has been run to the base GDS only (run 30): its timing
+  ECO, views, sign-off run and own checks on the final layout are not run,
+  and no release holds the diodes yet.
+* After legalisation, 36 SRAM pins of run 30 have their nearest diode 50 to
+  68 um away rather than within 50 um (`FLW-0918`); the ECO's first round
+  added 275 diodes and left 22 such pins. On the base GDS none of them
+  breaks the rule.
 * The register clock spread is 0.565 ns at the slow corner on sign-off's
   extraction, against the aim of 0.5 ns. The latest registers hang on
   segment nets of the set trees that cross the macro rows from the central
@@ -58,12 +86,13 @@ Open at release 1.4:
   The ECO does not (`make diode-count` on run 29: none in any round).
 * Building the `scan_en` tree with `insert_buffer` costs about 9 minutes in
   the placement stage, because each insertion estimates the 5,672-pin net
-  again. CI passed with an empty HOME at 0eeaa36 in 24.7 minutes, beside
-  run 28's ECO, over the aim of about 20.
+  again. CI passed with an empty HOME at 5e9901e in 28.7 minutes, beside
+  run 30's routing, over the aim of about 20.
 * The sign-off mutants check keeps two engine mutants, which `make
   gate-check-mutants` catches.
 * The clock-pin step of the ECO counts antenna diode pins on clock nets as
   clock pins, and put a buffer before two of them in run 29 (four in run 26).
+  With a diode at every SRAM clock pin, each SRAM clock net now carries one.
 
 The table gives the figures of run 29 and of release 1.3 (run 26). The
 pictures are run 29's final layout (`make layout-image`, `make tree-image`).
@@ -93,6 +122,7 @@ pictures are run 29's final layout (`make layout-image`, `make tree-image`).
 | Spare cells | release 1.1's types and counts, within 150 um | 77 clusters of the same cells, 1,232 cells with ties, 15,089 um2 (2.04%); `make spare-check` passes | the same | `make spare-check` |
 | Static IR drop | at most 3% per rail | 0.081% | 0.081% | sign-off `ir` |
 | DRC, LVS, antennas, routing | clean | clean; the kit's main rules | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Antenna ratios on the GDS, SRAM insides counted | at most 200 (the kit's rule; up to 220 stands in the stricter reading) | 3 SRAM inputs over: 248, 243, 238 (clean build of fefb357) | not measured | `make antenna-check` |
 | Macro supply pins on the grid | a via on every pin shape | 896 of 896 shapes (floorplan of run 26, FLW 938) | the same | flow (`flow/check_grid.tcl`) |
 | Scan shift, four-state reset, congestion, TopMetal2 | all pass | pass: 8 chains of 709 flops shift, reset, congestion, floorplan, TopMetal2, spares, clock gates | pass | `make checks` |
 | Hand-off views read back | pins and port timing as the block's | pins, north order and TopMetal2 pass; port slacks within +0.0740 ns slow, -0.0364 ns fast | within +0.0737 and -0.0365 ns | `make views` |
@@ -114,7 +144,7 @@ QPSK (model test, doc/model.rst).
 | `tb/` | Self-checking top-level testbench |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks |
-| `scripts/` | The project's own checks of the placed design, the spare cells and the clock gates, the power split and the diode count |
+| `scripts/` | The project's own checks of the placed design, the spare cells, the clock gates and the antenna ratios on the GDS, the power split and the diode count |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, physical design, verification, design review |
 | `runs/` | Run table, run records and the layout pictures |
@@ -124,7 +154,8 @@ QPSK (model test, doc/model.rst).
 
 The build needs the tools of the machine: Yosys with `read_slang`, OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator 5, Icarus Verilog, Python 3
-with NumPy and pytest, ImageMagick's `convert` for the layout picture, the IHP SG13G2 PDK
+with NumPy and pytest, KLayout (`klayout` and its Python module, for the TopMetal2 and antenna checks),
+ImageMagick's `convert` for the layout picture, the IHP SG13G2 PDK
 (`$PDK_ROOT/ihp-sg13g2`) and the `signoff` command,
 which is the project's sign-off. Only its verdict SIGNOFF PASS signs the block
 off.
@@ -133,14 +164,14 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: model tests, the clock gate check, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make test` | The CI run: model tests, the clock gate check, the antenna check's failing probe, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make vectors` | Writes the bench vectors in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/flow/` |
 | `make layout` | Placement, clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Timing ECO on the routed database in three rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1`, `eco2` and `eco` with their own report and GDS. Each round first gives heavily loaded buffers, inverters and scan flops a stronger drive and gives every net over 70% of a capacitance or slew limit a stronger driver or a buffer (`flow/upsize_drivers.tcl`); the two full rounds then put a clock buffer before clock pins near the clock slew bar, give clock tree buffers whose nets read over 0.3 ns of slew at a sink the drive of 16, and repair design rules, setup and hold, and the third repairs hold to the margin on its extraction. Only new and resized cells move in legalisation |
+| `make eco` | Timing ECO on the routed database in three rounds, each on the sign-off command's extraction of the layout before it, written as the flow variants `eco1`, `eco2` and `eco` with their own report and GDS. Each round first gives heavily loaded buffers, inverters and scan flops a stronger drive and gives every net over 70% of a capacitance or slew limit a stronger driver or a buffer (`flow/upsize_drivers.tcl`); the two full rounds then put a clock buffer before clock pins near the clock slew bar, give clock tree buffers whose nets read over 0.3 ns of slew at a sink the drive of 16, and repair design rules, setup and hold, and the third repairs hold to the margin on its extraction. Every round gives an SRAM pin or a gate on an SRAM read-data net that lost its diode a new one. Only new and resized cells move in legalisation |
 | `make signoff` | The whole flow and the ECO, then the hand-off views, `signoff run --record` on the ECO's layout (which can then hold committed views to the ones just built), the own checks (`make checks`), and the review and size reports on sign-off's extraction |
-| `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, the floorplan check on the routed database, the spare cells (`spare-check`) and the clock gates (`gate-check`). `make spare-check-fail` and `make gate-check-mutants` show the last two failing on a layout without one cluster and on the two engine mutants |
+| `make checks` | The own checks: scan shift through every chain, four-state reset, global-route congestion, TopMetal2, the floorplan check on the routed database, the spare cells (`spare-check`), the clock gates (`gate-check`) and the antenna ratios on the GDS (`antenna-check`, over half an hour). `make spare-check-fail`, `make gate-check-mutants` and `make antenna-check-fail` show the last three failing on a layout without one cluster, on the two engine mutants and on a small GDS with a ratio of 248 |
 | `make review-report` | Clock arrivals at the registers and SRAMs, the longest net at each SRAM pin group, the slack of the review findings DR7 and DR8, the ten outputs nearest their capacitance and slew limits, and `scan_en`'s arrival and slack in capture, one session a corner (`REVIEW_SPEF_DIR` names sign-off's extraction) |
 | `make size-report` | Cells of the final layout by origin, against the synthesised netlist |
 | `make layout-image` | The small picture of the final layout, `runs/layout.png` |
