@@ -71,8 +71,14 @@ and 238 at three SRAM inputs with the same stricter deck.
 Not run
 -------
 
-The timing ECO (``make eco``) on this base layout started at 01:03 and had
-not ended when this record was written; the final layout of the head's
+The timing ECO (``make eco``) on this base layout started at 01:03. Its
+first round locked 45,402 unchanged cells, gave 275 SRAM pins and read-data
+gates that its repairs had taken onto new nets a diode of their own (22 pins
+then had their nearest diode 50 to 68 um away), changed 643 instances and
+routed 1,129 nets again. Its detailed route went from 17,068 violations to
+246 after nine iterations and to 0 after eleven; ``check_antennas`` then
+found 45 violations and the router was at work on the repaired nets at
+02:30. The ECO had not ended when this record was written; the final layout of the head's
 flow, its hand-off views, the sign-off run on it, the own checks on it (the
 antenna check among them) and the review and size reports were therefore not
 run to an end and are not recorded. Release 1.4 (run 29) stays the signed-off
