@@ -595,8 +595,10 @@ joins, so it passes most nets across an SRAM's edge. Both passed three SRAM
 inputs of release 1.4's layout that read cumulative ratios of 248, 243 and 238
 against the limit of 200 on the GDS (``B_ADDR[6]`` and ``A_BIST_ADDR[6]`` of
 bank 0 set 0, ``B_BIST_ADDR[4]`` of bank 2 set 0). This item stays open
-against the sign-off command (a ``tool:`` row in ``signoff/pending``), and
-``make antenna-check`` stands in for it.
+against the sign-off command, and ``make antenna-check`` stands in for it. Its
+row in ``signoff/pending`` (``gds:antenna``, a ``tool:`` row) carries a key of
+the project's own, since sign-off fails a row of its own check under which
+nothing fails, and its ``antenna`` check passes these layouts.
 
 ``scripts/check_antenna_gds.sh`` makes a stricter form of the kit's deck in a
 temporary folder at run time: a diode counts only from the layer whose metal

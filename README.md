@@ -66,7 +66,9 @@ Open at release 1.4:
 
 * Antennas on the GDS: release 1.4's layout has the three faults above.
   Sign-off's antenna check cannot see them, so the item stands open in
-  `signoff/pending` as a `tool:` row and `make antenna-check` stands in.
+  `signoff/pending` as a `tool:` row under the project's own key
+  `gds:antenna` (sign-off's `antenna` check passes) and
+  `make antenna-check` stands in.
   The head's flow (diodes at the SRAM edges, Metal2 reserve of 0.5 at
   global routing) has been run to the base GDS only (run 30): its timing
   ECO, views, sign-off run and own checks on the final layout are not run,
