@@ -68,18 +68,52 @@ Second attempt (eecb0de)
 Release 1.4's layout, built at fefb357 from a clean checkout, read 248, 243
 and 238 at three SRAM inputs with the same stricter deck.
 
+Timing ECO
+----------
+
+The ECO of the head's flow (29a81c1, whose flow files equal eecb0de's) on
+this base layout, ``make eco NUM_CORES=8`` from 03:13, in the same work
+folder. An earlier start at 01:03 stopped with its first round unfinished;
+this one started again from the base layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - Round 1 (03:13 to 05:39)
+     - 37 hold buffers, 3 buffers on slow drivers; 275 new SRAM edge
+       diodes, after legalisation 22 pins with their nearest diode 50 to
+       71 um away; 643 instances changed, 1,129 nets routed again;
+       detailed route 17,068 violations to 0; ``check_antennas`` then 45,
+       6, 1 and 0 nets over three repairs, each a detailed route of its
+       own
+     - ``FLW-0916``, ``FLW-0917``, ``FLW-0918``, ``FLW-0990``, ``RSZ-0032``,
+       ``GRT-0012``, ``ANT-0002`` in ``eco1/6_0_eco.log``
+   * - Round 1 layout, flow's own extraction, slow corner
+     - setup +0.410 ns, hold +0.003 ns, no slew, capacitance or fanout
+       violation; 47,368 cells, 3,432 antenna diodes
+     - ``eco1/6_report.json``
+   * - Antenna ratios on the GDS (``make antenna-check`` on
+       ``eco1/6_final.gds``, 6 threads, 17 minutes)
+     - **PASS**: no gate over 220; four gates stand, two at 203.2 and two
+       at 202.1 (``u_input.load_wr_data[34]``), all first over the limit
+       on Metal2
+     - ``build/checks/antenna-eco1/antenna.lyrdb``
+   * - Round 2 (from 05:42)
+     - 5 SRAM pins with their nearest diode beyond 50 um after
+       legalisation; 165 instances changed, 263 nets routed again;
+       detailed route 11,339 violations to 216 after eight iterations,
+       then 9 nets under antenna repair, whose detailed route was at 19
+       violations at 07:56
+     - ``eco2/6_0_eco.log``
+
 Not run
 -------
 
-The timing ECO (``make eco``) on this base layout started at 01:03. Its
-first round locked 45,402 unchanged cells, gave 275 SRAM pins and read-data
-gates that its repairs had taken onto new nets a diode of their own (22 pins
-then had their nearest diode 50 to 68 um away), changed 643 instances and
-routed 1,129 nets again. Its detailed route went from 17,068 violations to
-246 after nine iterations and to 0 after eleven; ``check_antennas`` then
-found 45 violations and the router was at work on the repaired nets at
-02:30. The ECO had not ended when this record was written; the final layout of the head's
-flow, its hand-off views, the sign-off run on it, the own checks on it (the
-antenna check among them) and the review and size reports were therefore not
-run to an end and are not recorded. Release 1.4 (run 29) stays the signed-off
-layout, with the three antenna faults above.
+Round 2 had not ended, and round 3 had not started, when this record was
+written. The final layout of the head's flow, its hand-off views, the
+sign-off run on it, the own checks on it (the antenna check among them) and
+the review and size reports are therefore not recorded. Release 1.4 (run
+29) stays the signed-off layout, with the three antenna faults above.

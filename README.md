@@ -49,7 +49,10 @@ Run 30 (runs/30_sram_edge_diodes.rst), a clean build at eecb0de to the
 base GDS, placed 2,797 such diodes for 2,976 pins, routed with no overflow
 and no detailed-routing or `check_antennas` violation, and `make antenna-check` passed on
 its base GDS: no gate over 220, two gates of one flop at 202.1 standing. The
-timing ECO of that layout was not run to an end, so the head's flow
+first round of its timing ECO added 275 diodes and routed clean (setup
++0.410 ns, hold +0.003 ns on the flow's extraction), and `make antenna-check`
+passed on that round's GDS too (largest ratio 203.2, four gates standing).
+The second and third rounds had not ended at this commit, so the head's flow
 has no final layout, views or sign-off run: release 1.4 stays the signed-off
 layout, with its three antenna faults.
 
@@ -70,13 +73,13 @@ Open at release 1.4:
   `gds:antenna` (sign-off's `antenna` check passes) and
   `make antenna-check` stands in.
   The head's flow (diodes at the SRAM edges, Metal2 reserve of 0.5 at
-  global routing) has been run to the base GDS only (run 30): its timing
-  ECO, views, sign-off run and own checks on the final layout are not run,
-  and no release holds the diodes yet.
+  global routing) has been run to the base GDS and the ECO's first round
+  (run 30): the ECO's last two rounds, views, sign-off run and own checks on
+  the final layout are not recorded, and no release holds the diodes yet.
 * After legalisation, 36 SRAM pins of run 30 have their nearest diode 50 to
   68 um away rather than within 50 um (`FLW-0918`); the ECO's first round
-  added 275 diodes and left 22 such pins. On the base GDS none of them
-  breaks the rule.
+  added 275 diodes and left 22 such pins (up to 71 um), its second 5. On the
+  base GDS and the first round's GDS none of them breaks the rule.
 * The register clock spread is 0.565 ns at the slow corner on sign-off's
   extraction, against the aim of 0.5 ns. The latest registers hang on
   segment nets of the set trees that cross the macro rows from the central
