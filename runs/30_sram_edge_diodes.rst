@@ -92,7 +92,7 @@ this one started again from the base layout.
      - ``FLW-0916``, ``FLW-0917``, ``FLW-0918``, ``FLW-0990``, ``RSZ-0032``,
        ``GRT-0012``, ``ANT-0002`` in ``eco1/6_0_eco.log``
    * - Round 1 layout, flow's own extraction, slow corner
-     - setup +0.410 ns, hold +0.003 ns, no slew, capacitance or fanout
+     - setup +0.410 ns, hold +0.003 ns, no slew or capacitance
        violation; 47,368 cells, 3,432 antenna diodes
      - ``eco1/6_report.json``
    * - Antenna ratios on the GDS (``make antenna-check`` on
@@ -101,19 +101,31 @@ this one started again from the base layout.
        at 202.1 (``u_input.load_wr_data[34]``), all first over the limit
        on Metal2
      - ``build/checks/antenna-eco1/antenna.lyrdb``
-   * - Round 2 (from 05:42)
-     - 5 SRAM pins with their nearest diode beyond 50 um after
-       legalisation; 165 instances changed, 263 nets routed again;
-       detailed route 11,339 violations to 216 after eight iterations,
-       then 9 nets under antenna repair, whose detailed route was at 19
-       violations at 07:56
+   * - Round 2 (05:42 to 08:36)
+     - 38 hold buffers; 61 new SRAM edge diodes, after legalisation 5
+       pins with their nearest diode 50 to 68 um away; 165 instances
+       changed, 263 nets routed again; detailed route 11,339 violations to
+       0; ``check_antennas`` then 9, 3 and 0 nets over two repairs
      - ``eco2/6_0_eco.log``
+   * - Round 2 layout, flow's own extraction, slow corner
+     - setup +0.442 ns, hold +0.026 ns, no slew or capacitance violation;
+       47,527 cells, 3,509 antenna diodes. The report lists 35 fanout
+       entries (34 after round 1, 3 at the base), not examined here;
+       sign-off's fanout bar leaves antenna diodes aside
+     - ``eco2/6_report.json``
+   * - Antenna ratios on the GDS (``make antenna-check`` on
+       ``eco2/6_final.gds``, 6 threads, 19 minutes)
+     - **PASS**: no gate over 220; two gates of ``u_input.load_wr_data[34]``
+       at 202.1 on Metal2 stand
+     - ``build/checks/antenna-eco2/antenna.lyrdb``
+
+Round 3 (drivers and hold only) started at 08:37.
 
 Not run
 -------
 
-Round 2 had not ended, and round 3 had not started, when this record was
-written. The final layout of the head's flow, its hand-off views, the
-sign-off run on it, the own checks on it (the antenna check among them) and
-the review and size reports are therefore not recorded. Release 1.4 (run
-29) stays the signed-off layout, with the three antenna faults above.
+Round 3 had not ended when this record was written. The final layout of
+the head's flow (round 3's), its hand-off views, the sign-off run on it, the
+own checks on it (the antenna check among them) and the review and size
+reports are therefore not recorded. Release 1.4 (run 29) stays the
+signed-off layout, with the three antenna faults above.

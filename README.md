@@ -49,10 +49,11 @@ Run 30 (runs/30_sram_edge_diodes.rst), a clean build at eecb0de to the
 base GDS, placed 2,797 such diodes for 2,976 pins, routed with no overflow
 and no detailed-routing or `check_antennas` violation, and `make antenna-check` passed on
 its base GDS: no gate over 220, two gates of one flop at 202.1 standing. The
-first round of its timing ECO added 275 diodes and routed clean (setup
-+0.410 ns, hold +0.003 ns on the flow's extraction), and `make antenna-check`
-passed on that round's GDS too (largest ratio 203.2, four gates standing).
-The second and third rounds had not ended at this commit, so the head's flow
+first two rounds of its timing ECO added 275 and 61 diodes and routed clean
+(after round 2: setup +0.442 ns, hold +0.026 ns on the flow's extraction),
+and `make antenna-check` passed on each round's GDS too (largest ratio 203.2
+after round 1, 202.1 after round 2, where only the two gates above stand).
+The third round had not ended at this commit, so the head's flow
 has no final layout, views or sign-off run: release 1.4 stays the signed-off
 layout, with its three antenna faults.
 
@@ -73,13 +74,14 @@ Open at release 1.4:
   `gds:antenna` (sign-off's `antenna` check passes) and
   `make antenna-check` stands in.
   The head's flow (diodes at the SRAM edges, Metal2 reserve of 0.5 at
-  global routing) has been run to the base GDS and the ECO's first round
-  (run 30): the ECO's last two rounds, views, sign-off run and own checks on
-  the final layout are not recorded, and no release holds the diodes yet.
+  global routing) has been run to the base GDS and the ECO's first two
+  rounds (run 30): the ECO's third round, views, sign-off run and own checks
+  on the final layout are not recorded, and no release holds the diodes
+  yet.
 * After legalisation, 36 SRAM pins of run 30 have their nearest diode 50 to
   68 um away rather than within 50 um (`FLW-0918`); the ECO's first round
   added 275 diodes and left 22 such pins (up to 71 um), its second 5. On the
-  base GDS and the first round's GDS none of them breaks the rule.
+  base GDS and the first two rounds' GDS none of them breaks the rule.
 * The register clock spread is 0.565 ns at the slow corner on sign-off's
   extraction, against the aim of 0.5 ns. The latest registers hang on
   segment nets of the set trees that cross the macro rows from the central
