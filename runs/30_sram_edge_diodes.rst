@@ -119,13 +119,42 @@ this one started again from the base layout.
        at 202.1 on Metal2 stand
      - ``build/checks/antenna-eco2/antenna.lyrdb``
 
-Round 3 (drivers and hold only) started at 08:37.
+Round 3 (08:37 to 09:04, drivers and hold only): 6 drivers swapped, 1 hold
+buffer, 17 new SRAM edge diodes (7 pins then 50 to 63 um from their nearest
+diode), 37 instances changed, 43 nets routed again, ``check_antennas`` 0.
+Final layout on the flow's extraction: setup +0.443 ns, hold +0.026 ns,
+47,558 cells, 3,526 antenna diodes.
 
-Not run
--------
+Sign-off and own checks on the final layout
+-------------------------------------------
 
-Round 3 had not ended when this record was written. The final layout of
-the head's flow (round 3's), its hand-off views, the sign-off run on it, the
-own checks on it (the antenna check among them) and the review and size
-reports are therefore not recorded. Release 1.4 (run 29) stays the
-signed-off layout, with the three antenna faults above.
+``make signoff-run``, ``make views`` and ``make -k checks ANTENNA_THREADS=6``
+side by side from 09:04 to 09:26:
+
+* **SIGNOFF FAIL fdps: 27 passed; failed: slack, rebuilt, goals**. ``antenna``,
+  ``routing``, ``drc``, ``lvs``, ``electrical`` and ``clocks`` passed.
+  ``slack``: one endpoint misses setup in mode func at the slow corner by
+  0.0297 ns, ``u_output.drain_rd_set`` to
+  ``g_bank[3].u_bank_pair.g_set[0].a_men_q`` (D): the path runs through a
+  ``sg13g2_nand2_1`` (``_56677_``, 159 fF, 1.52 ns) and a
+  ``sg13g2_a21oi_2`` (``_68052_``, 201 fF, 1.57 ns) placed near
+  (1427, 444) um, about 400 um from their loads near (1800, 296) um.
+  ``goals``: setup_slack_ns -0.0297 against at least 0.2. ``rebuilt``: the
+  committed views are release 1.4's. Hold +0.050 ns, power 88.5 mW, cell
+  area 758,600 um2, wire 3.73 m, block 567 and latency 575 cycles.
+* ``make views``: written, and their read-back passed.
+* ``make checks``: every own check passed: scan shift through 8 chains of
+  709 flops, four-state reset, congestion, TopMetal2, floorplan, spares,
+  clock gates, and **antenna ratios on the final GDS: PASS**, no gate over
+  220, the two gates of ``u_input.load_wr_data[34]`` at 202.1 on Metal2
+  stand.
+* ``make size-report`` stopped with ``FLW-0966``; the review report was not
+  read.
+
+Not done
+--------
+
+The setup miss was not repaired, so no release holds this layout: the views
+and figures of this run are not committed, and ``--release`` was not run.
+Release 1.4 (run 29) stays the signed-off layout, with the three antenna
+faults above.

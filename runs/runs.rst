@@ -302,7 +302,7 @@ without fill.
      - ``29_release_1_4.rst``
    * - 30
      - 96772fc, eecb0de
-     - clean build to the base GDS with a diode at each SRAM pin; first global route at 96772fc stopped on congestion (GRT-0116), second at eecb0de passed; ``make antenna-check`` on the base GDS passes (largest ratio 202.1); first two ECO rounds clean (+0.442 / +0.026 ns on the flow's extraction after round 2), each round's GDS passes ``make antenna-check`` (203.2, 202.1); third ECO round not recorded
+     - clean build to the base GDS with a diode at each SRAM pin; first global route at 96772fc stopped on congestion (GRT-0116), second at eecb0de passed; ``make antenna-check`` on the base GDS passes (largest ratio 202.1); first two ECO rounds clean (+0.442 / +0.026 ns on the flow's extraction after round 2), each round's GDS passes ``make antenna-check`` (203.2, 202.1); final layout: SIGNOFF FAIL on one setup endpoint (-0.030 ns), antenna-check PASS (202.1)
      - +0.42 (flow, base)
      - 0 (flow, base)
      - -0.13 (flow, base, before the ECO)

@@ -53,8 +53,13 @@ first two rounds of its timing ECO added 275 and 61 diodes and routed clean
 (after round 2: setup +0.442 ns, hold +0.026 ns on the flow's extraction),
 and `make antenna-check` passed on each round's GDS too (largest ratio 203.2
 after round 1, 202.1 after round 2, where only the two gates above stand).
-The third round had not ended at this commit, so the head's flow
-has no final layout, views or sign-off run: release 1.4 stays the signed-off
+The final layout
+(after round 3) passes `make antenna-check` (largest ratio 202.1) and every
+other own check, and sign-off's antenna, routing, DRC and LVS checks, but
+the sign-off run ends in **SIGNOFF FAIL**: one endpoint misses setup by
+0.030 ns (func, slow corner, `u_output.drain_rd_set` to the `a_men_q`
+register of bank 3 set 0), the setup goal of 0.2 ns is missed with it, and
+the committed views are release 1.4's. Release 1.4 stays the signed-off
 layout, with its three antenna faults.
 
 * Release 1.3, commit c435862 (run 26): SIGNOFF PASS, 31 checks under
@@ -74,9 +79,8 @@ Open at release 1.4:
   `gds:antenna` (sign-off's `antenna` check passes) and
   `make antenna-check` stands in.
   The head's flow (diodes at the SRAM edges, Metal2 reserve of 0.5 at
-  global routing) has been run to the base GDS and the ECO's first two
-  rounds (run 30): the ECO's third round, views, sign-off run and own checks
-  on the final layout are not recorded, and no release holds the diodes
+  global routing) has been run to a final layout (run 30), which sign-off
+  fails on one setup path (-0.030 ns), so no release holds the diodes
   yet.
 * After legalisation, 36 SRAM pins of run 30 have their nearest diode 50 to
   68 um away rather than within 50 um (`FLW-0918`); the ECO's first round
